@@ -14,8 +14,10 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
 export TMPDIR ?= /tmp
 
-.PHONY: synth floorplan place cts global-route detail-route route clock-report timing early \
-  check-floorplan check-floorplan-fault reset-x scan-shift unit ci clean-flow
+.PHONY: synth floorplan place cts global-route detail-route route finish clock-report timing early \
+  check-floorplan check-floorplan-fault reset-x scan-shift unit ci signoff clean-flow
+
+-include flow/gds.mk flow/handoff.mk
 
 # Synthesis, then the outline from the synthesized cell area
 synth:
@@ -56,6 +58,12 @@ detail-route:
 route: global-route
 	$(MAKE) --no-print-directory detail-route RUN=$(RUN) THREADS=$(THREADS)
 
+# Final database, parasitics and the flow's GDS, then seal ring and fill
+finish:
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	$(MAKE) --no-print-directory sealed-gds density RUN=$(RUN) THREADS=$(THREADS)
+
 # Function-mode clocks and slack of a database at each corner, one corner a session
 PARASITICS ?= placement
 clock-report:
@@ -81,13 +89,13 @@ early:
 # Floorplan and scan targets of the placed database
 ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk)
 check-floorplan:
-	CHECK_ODB=$(RESULTS)/3_place.odb MAX_ROUTING_LAYER=$(ROUTING_LAYER) $(OPENROAD) flow/check_floorplan.tcl \
+	CHECK_ODB=$(RESULTS)/3_place.odb SYNTH_ODB=$(RESULTS)/1_synth.odb MAX_ROUTING_LAYER=$(ROUTING_LAYER) $(OPENROAD) flow/check_floorplan.tcl \
 	  | tee $(REPORTS)/check_floorplan.log
 
 # The same check must fail on a database with a mirrored macro and a cell in the keep-out
 check-floorplan-fault:
 	CHECK_ODB=$(RESULTS)/3_place.odb BAD_ODB=$(WORK)/bad_floorplan.odb $(OPENROAD) flow/bad_floorplan.tcl
-	! CHECK_ODB=$(WORK)/bad_floorplan.odb MAX_ROUTING_LAYER=$(ROUTING_LAYER) $(OPENROAD) flow/check_floorplan.tcl \
+	! CHECK_ODB=$(WORK)/bad_floorplan.odb SYNTH_ODB=$(RESULTS)/1_synth.odb MAX_ROUTING_LAYER=$(ROUTING_LAYER) $(OPENROAD) flow/check_floorplan.tcl \
 	  > $(WORK)/check_floorplan_fault.log
 	grep -q "^FAIL  macro_orientation" $(WORK)/check_floorplan_fault.log
 	grep -q "^FAIL  keepout_cells" $(WORK)/check_floorplan_fault.log
@@ -137,7 +145,7 @@ unit:
 
 # Continuous integration, from a clean checkout
 ci:
-	signoff run signoff/seb.toml --only lock,design,bench,mutants --out build/ci/function -j $(THREADS)
+	signoff run signoff/seb.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j $(THREADS)
 	$(MAKE) unit
 	$(MAKE) reset-x
 	$(MAKE) place RUN=ci THREADS=$(THREADS)
@@ -145,6 +153,30 @@ ci:
 	$(MAKE) check-floorplan-fault RUN=ci THREADS=$(THREADS)
 	$(MAKE) scan-shift RUN=ci THREADS=$(THREADS)
 	$(MAKE) early RUN=ci THREADS=$(THREADS)
+
+# Everything from a clean checkout to the sealed GDS, then the sign-off command and the
+# project's own checks on the final database. Every step runs, and the target fails at
+# the end if any of them failed.
+SIGNOFF_OUT ?= build/signoff/seb
+FINAL_ODB = $(RESULTS)/6_final.odb
+signoff:
+	$(MAKE) place RUN=$(RUN) THREADS=$(THREADS)
+	$(MAKE) cts RUN=$(RUN) THREADS=$(THREADS)
+	$(MAKE) route RUN=$(RUN) THREADS=$(THREADS)
+	$(MAKE) finish RUN=$(RUN) THREADS=$(THREADS)
+	failed=""; \
+	signoff run signoff/seb.toml -D run=$(RUN) --out $(SIGNOFF_OUT) -j $(THREADS) || failed="$$failed signoff"; \
+	$(MAKE) scan-shift RUN=$(RUN) THREADS=$(THREADS) SCAN_ODB=$(FINAL_ODB) \
+	  SCAN_SHIFT=build/scan_shift/$(RUN)_final || failed="$$failed scan-shift"; \
+	$(MAKE) reset-x || failed="$$failed reset-x"; \
+	$(MAKE) clock-report RUN=$(RUN) THREADS=$(THREADS) STAGE=6_final PARASITICS=spef \
+	  SPEF=$(CURDIR)/$(RESULTS)/6_final.spef || failed="$$failed clock-report"; \
+	CHECK_ODB=$(FINAL_ODB) SYNTH_ODB=$(RESULTS)/1_synth.odb MAX_ROUTING_LAYER=$(ROUTING_LAYER) $(OPENROAD) flow/check_floorplan.tcl \
+	  > $(REPORTS)/check_floorplan_final.log || failed="$$failed check-floorplan"; \
+	grep -E "^(PASS|FAIL|CHECK)" $(REPORTS)/check_floorplan_final.log; \
+	$(MAKE) pad-list RUN=$(RUN) THREADS=$(THREADS) || failed="$$failed pad-list"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: the sign-off command and every own check passed"
 
 clean-flow:
 	rm -rf $(WORK)

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second reading of the plan added
-cases R13 to R15. Each row gives the failing case, its severity, the fix that
+cases R13 to R15, and the first placed and routed trials added R16. Each row gives the failing case, its severity, the fix that
 the specification now carries, and the test or run that covers it. A test
 named here is listed in the testbench plan. Whether it passes is recorded in
 the README and in runs/, not here.
@@ -59,4 +59,8 @@ R14      A frame announced eight clusters and was cut by a pipeline   serious   
 R15      Tagged reads sent during a 20 us pause, then a time sync.    serious   At most four answers wait. A further read is discarded and   bench run ``config`` (reads beyond four with
          A decoder that waits for answer room holds the sync 20 us,             counted, so the decoder never waits for the uplink.          pause held)
          and every hit is then early until the next sync.
+R16      Links 5 to 7 need about 20,000 um2 each after scan. The      serious   The macro column starts at 140 um, so the south strip is     placement log of the register strips (links
+         south strip of the plan, 100 um high up to the calibration             120 um high and each third holds its link at about half      5 to 7 each in 39,217 um2 of rows); link
+         pair's halo, gives each a 32,400 um2 third, 62% full before            density. The column still ends 200 um below the core's       clock insertion delays after the clock tree
+         buffers and gates.                                                     north edge.
 =======  ===========================================================  ========  ===========================================================  ==============================================

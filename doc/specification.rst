@@ -518,6 +518,21 @@ and pairs stand 40 um apart. The calibration pair ``u_cal_t`` (MX) and
 ``u_cal_e`` (R0) lies in the southeast around the channel that holds
 ``calib``, and ``u_walk`` (R0) lies west of the keep-out and north of the
 clusterer. No macro is rotated by 90 degrees, and each has a 20 um halo.
+The column starts 140 um above the core's south edge, 20 um higher than the
+plan, so that the south strip below it holds links 5 to 7 at about half
+density (review finding R16).
+
+The pad-bound units have strips of their own beside their pads. Links 0 to 3
+take equal slices of the west strip between the column's halos, links 5 to 7
+equal thirds of the south strip up to the calibration pair's halo, link 4
+the northwest corner, and the downlink receiver, command decoder and
+registers the north strip up to the keep-out. The uplink output registers
+sit in a 40 x 120 um box at the east edge, centered on the ``uplink_clk``
+pad. Left alone, the placer pulls these units toward the middle of the core
+by their wide buses, so their registers are spread evenly over their strips
+and held there during global placement, and their gates follow. They are
+free again for detailed placement, repair and the clock tree. The other
+units are placed freely between the macros.
 
 A region of 15,000 um2 between ``u_walk`` and the mouth of the FIFO channel is
 held at a quarter of the normal density for the summed-energy floor, which is

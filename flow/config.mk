@@ -70,7 +70,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Placement, with the scan chains stitched once the flip-flops have their places
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Setup repair before the clock tree, on the placed database

@@ -48,9 +48,11 @@ set pair_gap 40.0
 
 # West column of the two-port macros, every channel opening east
 # From the south: reorder banks 0 and 1, banks 2 and 3, then the output FIFO pair, each
-# pair facing its 100 um channel, with 40 um between pairs.
+# pair facing its 100 um channel, with 40 um between pairs. The column starts at 140 um,
+# not the plan's 120 um, so that the south strip holds three link receivers at about
+# half density.
 set column_x 190.0
-set y 120.0
+set y 140.0
 foreach {lower upper} {u_rob0 u_rob1 u_rob2 u_rob3 u_fifo_lo u_fifo_hi} {
   set y [place_sram $rob $lower $column_x $y MX]
   set y [place_sram $rob $upper $column_x [expr {$y + $rob_height + $channel}] R0]

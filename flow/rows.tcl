@@ -19,3 +19,6 @@ foreach row [$block getRows] {
       HORIZONTAL $sites $site_width
   }
 }
+
+# Registers of the pad-bound units beside their pads
+source [file join [file dirname [info script]] regions.tcl]

@@ -130,3 +130,10 @@ build = "FAULT_ODB=build/flow/$run/results/ihp-sg13g2/seb/base/3_place.odb openr
 needs = ["build/flow/$run/results/ihp-sg13g2/seb/base/3_place.odb"]
 command = "make scan-shift RUN=$run"
 says = "FAIL  chain"
+
+[[fault]]
+name = "pad_swap"
+build = "FAULT_ODB=build/flow/$run/results/ihp-sg13g2/seb/base/3_place.odb FAULT_OUT=build/flow/$run/results/ihp-sg13g2/seb/base/3_place.odb openroad -no_init -exit tests/faults/pad_swap.tcl"
+needs = ["build/flow/$run/results/ihp-sg13g2/seb/base/3_place.odb"]
+command = "make pad-list RUN=$run STAGE=3_place"
+says = "Pad ring check failed"
