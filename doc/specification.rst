@@ -531,12 +531,16 @@ sit in a 40 x 120 um box at the east edge, centered on the ``uplink_clk``
 pad. Left alone, the placer pulls these units toward the middle of the core
 by their wide buses, so their registers are spread evenly over their strips
 and held there during global placement, and their gates follow. They are
-free again for detailed placement, repair and the clock tree. The other
-units are placed freely between the macros.
+free again for detailed placement, repair and the clock tree. The
+clusterer's registers are spread in the same way over the east half between
+the calibration pair and the walk table, since the placer would otherwise
+pack its join logic, the densest wiring of the chip, into a narrow band
+against the east edge. The other units are placed freely between the macros.
 
-A region of 15,000 um2 between ``u_walk`` and the mouth of the FIFO channel is
-held at a quarter of the normal density for the summed-energy floor, which is
-planned as a later change.
+A region of 15,000 um2 between ``u_walk`` and the mouth of the FIFO channel
+carries a partial placement blockage of 25% for the summed-energy floor, which
+is planned as a later change. The detailed placer treats it as a full
+blockage, so the region is left free of cells.
 
 The keep-out holds no rows, cells or macros, and carries placement and
 Metal1 to Metal5 routing blockages. Only the TopMetal1 and TopMetal2 straps of

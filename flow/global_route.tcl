@@ -14,9 +14,11 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 
 # Layer capacity
-# Crowding Metal2 slows detailed routing most, so the lower layers keep more room.
+# Metal2 keeps the most room, since crowding it slows pin access in detailed routing
+# most. The east half of the core is congested in both directions, so Metal3 to Metal5
+# keep only a small reserve.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05

@@ -1,10 +1,10 @@
-# Registers of the pad-bound units, placed next to their pads
+# Registers of the pad-bound units and the clusterer, held in their planned regions
 #
-# The link receivers, the downlink and register block and the uplink output stage are
-# pulled toward the middle of the core by their wide buses, far from their pads, when
-# the placer is left alone. Their registers are therefore spread evenly over a strip
-# beside their pads and held there during global placement, so that their gates follow
-# by connectivity. flow/release_regions.tcl frees them again after global placement.
+# Left alone, the placer pulls the link receivers, the downlink and register block and
+# the uplink output stage toward the middle of the core by their wide buses, and packs
+# the clusterer tightly against the east edge. Their registers are therefore spread
+# evenly over their regions and held there during global placement, and their gates
+# follow by connectivity. flow/release_registers.tcl frees them again afterwards.
 # Placement fences are not used, because this version of the global placer counts
 # the rows outside a fence against its area and diverges.
 
@@ -28,6 +28,9 @@ proc pad_unit {name} {
   if {[string first u_core.u_uplink_tx. $name] == 0} {
     return uplink
   }
+  if {[string first u_core.u_clusterer. $name] == 0} {
+    return clusterer
+  }
   return ""
 }
 
@@ -49,6 +52,8 @@ set halo 20.0
 lassign [macro_box u_rob0] column_x column_bottom
 lassign [macro_box u_fifo_hi] - - column_east column_top
 lassign [macro_box u_cal_t] cal_x
+lassign [macro_box u_cal_e] - - - cal_top
+lassign [macro_box u_walk] - walk_bottom
 
 # Strips in core coordinates
 # The west strip runs from the macro column's south halo to its north halo and is cut
@@ -87,6 +92,13 @@ foreach iterm [[[$block findBTerm uplink_clk] getNet] getITerms] {
 set pad_y [expr {double(([$pad_box yMin] + [$pad_box yMax]) / 2 - [$core yMin]) / $dbu}]
 lappend boxes uplink [list [expr {$core_side - 40.0}] [expr {$pad_y - 60.0}] $core_side \
   [expr {$pad_y + 60.0}]]
+
+# Clusterer between the calibration pair and the walk table
+# Its one-cycle join is the densest wiring of the chip, so its registers are spread
+# over the whole east half between the two macros instead of the tight cluster that
+# the placer forms against the east edge.
+lappend boxes clusterer [list $cal_x [expr {$cal_top + $halo}] [expr {$core_side - 50.0}] \
+  [expr {$walk_bottom - $halo}]]
 
 # Named cells of each unit, in name order so that the bits of a register stay together
 array unset cells
@@ -188,4 +200,4 @@ foreach label [lsort -unique [dict keys $boxes]] {
   puts [format "Strip %-8s %4d registers, %8.0f um2 in %8.0f um2 of rows, spread %.2f" $label \
     [llength $unit_cells] [expr {$cell_area / $dbu / $dbu}] [expr {$strip_area / $dbu / $dbu}] $ratio]
 }
-puts "Registers held beside their pads: $moved"
+puts "Registers held in their regions: $moved"
