@@ -17,7 +17,7 @@ export TMPDIR ?= /tmp
 .PHONY: synth floorplan place cts global-route detail-route route finish clock-report timing early \
   check-floorplan check-floorplan-fault reset-x scan-shift unit ci signoff clean-flow
 
--include flow/gds.mk flow/handoff.mk
+include flow/gds.mk flow/handoff.mk
 
 # Synthesis, then the outline from the synthesized cell area
 synth:

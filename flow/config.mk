@@ -101,6 +101,12 @@ export HOLD_SLACK_MARGIN = 0.05
 # flow/global_route.tcl ahead of pin access.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
+# The overflow stops falling after about ten passes at some 5,600 gcell edges, nearly
+# all in the pad ring, where the router has no capacity, beside the link strips and
+# the calibration pair (runs/f4-placement-regions.rst). Global routing then ends with
+# that overflow and detailed routing, which uses the real tracks, takes over.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
 # Detailed routing
 # Filler without decap, placed ahead of detailed routing by flow/detail_route.tcl.
 # Antennas are repaired after global routing only, since the filler leaves no room for
@@ -108,3 +114,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# The router's passes after the 30th only trade a few markers near the pad ring, so
+# they are cut there and what is left is reported as DRC.
+export DETAILED_ROUTE_END_ITERATION = 30

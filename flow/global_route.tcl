@@ -22,3 +22,13 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
+
+# Clock nets without their non-default rule
+# With overflow left in the pad ring, the router drops one clock net's double spacing
+# per round and starts all its passes again, round after round. The tree's nets are
+# routed at the normal rule instead.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}

@@ -11,7 +11,7 @@ stage = "6_final"
 [files]
 synth = "build/flow/$run/results/ihp-sg13g2/seb/base/1_2_yosys.v"
 odb = "build/flow/$run/results/ihp-sg13g2/seb/base/$stage.odb"
-gds = "build/flow/$run/results/ihp-sg13g2/seb/base/6_final.gds"
+gds = "build/flow/$run/results/ihp-sg13g2/seb/base/6_final_sealed.gds"
 
 # Pad cells at each corner
 [[corner]]

@@ -18,32 +18,36 @@ low-density region reserved for the summed-energy floor.
 
 ## Status
 
-The chip is not signed off. The RTL, the testbench and the flow through
-placement are in place, and the placed design meets the placement timing
-target. A first clock tree (run r1) meets setup and hold at both corners within
-46 ps, but global routing overflows at the column of six two-port macros and
-beside the keep-out, so the floorplan must open that column before routing,
-GDS and the complete `signoff` run. Most sign-off groups have not been run yet.
-RTL freeze has not been declared.
+The chip is not signed off. The RTL, the testbench and the flow through global
+routing are in place. The placement now holds the link receivers, the
+downlink and register block, the uplink output stage and the clusterer in
+their planned regions (runs/f4-placement-regions.rst), which cut the routing
+demand by a quarter. Global routing of run f4 still ends with 4,815 gcell
+edges of overflow, nearly all in the pad ring beside the link strips and the
+calibration pair, where the router has no capacity, so detailed routing takes
+over from there. The routed database, the sealed GDS and the complete
+`signoff` run are the next steps (see Open items). RTL freeze is not declared.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, slow corner | 7.5 ns (133 MHz) | placed WNS -0.029 ns, TNS -0.1 ns | run p3, commit 8208f8a |
-| Placed WNS before routing | -0.375 ns or better | -0.029 ns | run p3, commit 8208f8a |
+| Core clock, slow corner | 7.5 ns (133 MHz) | WNS -0.155 ns, TNS -0.225 ns after the clock tree | run f4, commit 36424e3 |
+| Hold, fast corner | no negative slack | +0.051 ns after the clock tree | run f4, commit 36424e3 |
+| Uplink output setup | 6 ns at the board | -0.052 ns on `uplink_data[1]` after the clock tree | run f4, commit 36424e3 |
 | Hits lost, sustained workload | 0 | 0 | `signoff --only bench`, commit a8f5ba5 |
 | Sustained throughput | at least 12.8 Mhits/s | 12.8 Mhits/s | `signoff --only bench`, commit a8f5ba5 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93% and 75% | `signoff --only mutants`, commit 58d2737, record bench-mutants-2 |
-| Cells | about 30,000, ceiling 60,000 | 32,406 at synthesis, 40,079 placed | run p3, commit 8208f8a |
-| Starting utilization | 54% over the whole core | 53.1% (core 1,542.24 um, die 2,268.00 um) | run p3, commit 8208f8a |
-| Keep-out, pad sides, macro orientation, scan chains | as planned | all 16 floorplan checks pass | `make check-floorplan`, run p3 |
-| Uplink output setup | 6 ns at the board | about +0.2 ns, an estimate with ideal clocks | run p3, record p3-placement-repair |
-| Setup and hold in every mode and corner | no negative slack | not run on a routed database | |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 15 of 20 | `signoff --only mutants`, record bench-mutants-2 |
+| Coverage | 90% of lines and branches | 99.8% and 99.5% | `signoff --only coverage`, commit 50570ca |
+| Cells | about 30,000, ceiling 60,000 | 32,406 at synthesis | run f4 |
+| Starting utilization | 54% over the whole core | 53.1% (core 1,542.24 um, die 2,268.00 um) | run f4 |
+| Keep-out, pad sides, macro orientation, scan chains | as planned | all 16 floorplan checks pass | `make check-floorplan`, run f4 |
+| Global routing overflow | none | 4,815 gcell edges | run f4, record f4-placement-regions |
+| Setup and hold in every mode and corner, extracted | no negative slack | not run on a routed database | |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
-`NUM_CLUSTERS` is 6, the count that came nearest the planned 30,000 cells in
-the trial synthesis (runs/trial-synthesis.rst). Later timing fixes added about
-2,100 cells.
+Two coverage items are not reached by any bench run: the clamp of a window
+written above 256 in the clusterer, and the saturation of the downlink's idle
+run counter.
 
 ## Tools
 
@@ -57,8 +61,11 @@ counts as signed off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants through `signoff`, the clusterer unit test, the four-state reset check, the flow through placement, the floorplan check and its broken-database test, the scan shift simulation, and `signoff --early` on the placed database |
+| `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, the clusterer unit test, the four-state reset check, the flow through placement, the floorplan check and its broken-database test, the scan shift simulation, and `signoff --early` on the placed database |
 | `make place RUN=NAME THREADS=8` | synthesis, outline, floorplan, power grid, scan stitching, placement and setup repair into `build/flow/NAME` |
+| `make cts`, `make global-route`, `make route`, `make finish` with `RUN=NAME` | clock tree, global routing, detailed routing with filler, then the final database, the flow's GDS, seal ring, fill and the kit's density rules |
+| `make signoff RUN=NAME THREADS=8` | everything from a clean checkout to the sealed GDS, then the `signoff` command, the scan shift simulation of the final netlist, the four-state reset check, skew and insertion delay per clock and corner, the floorplan check and the pad list by edge |
+| `make pad-list RUN=NAME` | the pad list by edge for the hand-off, checked against the planned ring |
 | `make timing RUN=NAME` | slow-corner timing of the placed database in both modes |
 | `make check-floorplan RUN=NAME` | the project's own check of utilization, keep-out, pads, macros, scan chains, supplies and layers |
 | `make scan-shift RUN=NAME` | shifts a pattern through every scan chain of the placed netlist in Icarus and counts the cycles |
