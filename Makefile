@@ -44,15 +44,19 @@ cts:
 
 # Global routing with repair and antenna diodes
 global-route:
-	$(ORFS) do-grt
-	$(MAKE) --no-print-directory clock-report RUN=$(RUN) THREADS=$(THREADS) STAGE=5_1_grt PARASITICS=global_routing
+	mkdir -p $(WORK)/logs/ihp-sg13g2/seb/base
+	RESULTS_DIR=$(CURDIR)/$(RESULTS) REPORTS_DIR=$(CURDIR)/$(REPORTS) MIN_ROUTING_LAYER=Metal2 \
+	  MAX_ROUTING_LAYER=$(ROUTING_LAYER) $(OPENROAD) flow/global_route_stage.tcl \
+	  > $(WORK)/logs/ihp-sg13g2/seb/base/5_1_grt.log
+	grep -A9 "Final congestion report" $(WORK)/logs/ihp-sg13g2/seb/base/5_1_grt.log
+	cp $(RESULTS)/4_cts.sdc $(RESULTS)/5_1_grt.sdc
 
 # Detailed routing and filler, only on a clean global route that is near timing
 ROUTE_WNS_LIMIT ?= -0.3
 detail-route:
 	test ! -e $(RESULTS)/5_1_grt-failed.odb
 	awk -v limit=$(ROUTE_WNS_LIMIT) '/^worst slack max/ { found = 1; if ($$4 < limit) bad = 1 } \
-	  END { exit !found || bad }' $(REPORTS)/clock_report_5_1_grt_slow.log
+	  END { exit !found || bad }' $(REPORTS)/clock_report_4_cts_slow.log
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: global-route

@@ -101,11 +101,11 @@ export HOLD_SLACK_MARGIN = 0.05
 # flow/global_route.tcl ahead of pin access.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
-# The overflow stops falling after about ten passes at some 5,600 gcell edges, nearly
+# The overflow stops falling after about ten passes at some 5,000 gcell edges, nearly
 # all in the pad ring, where the router has no capacity, beside the link strips and
-# the calibration pair (runs/f4-placement-regions.rst). Global routing then ends with
-# that overflow and detailed routing, which uses the real tracks, takes over.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# the calibration pair (runs/f4-placement-regions.rst). make global-route therefore
+# runs flow/global_route_stage.tcl in place of the flow's stage, which ends with that
+# overflow and skips the repairs after routing, and detailed routing takes over.
 
 # Detailed routing
 # Filler without decap, placed ahead of detailed routing by flow/detail_route.tcl.

@@ -69,3 +69,41 @@ placed setup WNS, slow corner           +0.007 ns   -0.017 ns   +0.001 ns
 Most of f4's remaining overflow is in the west pad ring beside the link strips,
 on reorder and calibration nets whose cells the placer put in the strips' free
 rows, and a smaller patch at the mouth of the first reorder channel.
+
+Global routing of run f4
+------------------------
+
+After the clock tree, f4 reads -0.155 ns of setup slack at the slow corner
+(``u_regs.counter_value[255]``, the carry of a 32-bit counter) and -0.052 ns
+on ``uplink_data[1]``, and +0.051 ns of hold at the fast corner. The full global
+route's overflow fell from 7,481 after five passes to 5,607 after ten and then
+stayed between 5,500 and 5,800 up to the twentieth pass, with 5,500 of it in
+gcells of no capacity in the pad ring, beside the link strips and the
+calibration pair. Each time the router dropped a clock net's double spacing
+it started all its passes again, so the non-default rule is now taken off the
+clock nets before routing, and global routing stops after ten passes with
+``-allow_congestion``::
+
+    Metal2          350754        150867           43.01%             1 /  6 / 989
+    Metal3          573578        248982           43.41%             5 /  1 / 2625
+    Metal4          701804        205587           29.29%             1 /  6 / 827
+    Metal5          838558        195124           23.27%             6 /  1 / 374
+    Total          2464694        800560           32.48%            13 / 14 / 4815
+
+The flow's stage then repairs slew, capacitance and timing and routes the
+changed nets again. Those incremental routes ran for over 15 minutes each on
+the same overflow, and the one after power recovery stopped the stage
+(``GRT-0116 Global routing finished with congestion``), since it has no
+``-allow_congestion``. ``make global-route`` now runs
+``flow/global_route_stage.tcl`` instead, which routes once, writes the guides
+and skips the repairs, so detailed routing starts from the tree's timing. With
+the clock nets at the normal rule it ended at 4,564::
+
+    Metal2          350754        147682           42.10%             1 /  4 / 940
+    Metal3          573578        243617           42.47%             5 /  1 / 2404
+    Metal4          701804        208148           29.66%             1 /  7 / 814
+    Metal5          838558        197363           23.54%             8 /  1 / 406
+    Total          2464694        796810           32.33%            15 / 13 / 4564
+
+Not checked: timing after global routing, and the antenna repair that the
+flow's stage would have made before detailed routing.

@@ -19,7 +19,7 @@ p3    8208f8a  placed      -0.029    -0.1      +0.017     not run   not run  716
 ci    878c3c0  placed      -0.029    -0.1      +0.017     not run   not run  716,258     fresh clone, database identical to p3
 r1    4198edd  clock tree  -0.046    -0.046    +0.045     255,609   not run  808,000     tree met within 46 ps; global route overflows at the SRAM column
 f2    50570ca  clock tree  -0.005    -0.005    +0.049     stopped   not run  not read    link and register strips beside the pads; stopped at 30 passes
-f4    36424e3  global      -0.155    -0.225    +0.051     4,815     not run  not read    clusterer spread, lower reserve; overflow left in the pad ring
+f4    36424e3  global      -0.155    -0.225    +0.051     4,564     not run  not read    clusterer spread, lower reserve; overflow left in the pad ring
 ====  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
 
 Runs f2 and f4 give slack after the clock tree (slow setup, fast hold) and

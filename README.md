@@ -22,7 +22,7 @@ The chip is not signed off. The RTL, the testbench and the flow through global
 routing are in place. The placement now holds the link receivers, the
 downlink and register block, the uplink output stage and the clusterer in
 their planned regions (runs/f4-placement-regions.rst), which cut the routing
-demand by a quarter. Global routing of run f4 still ends with 4,815 gcell
+demand by a quarter. Global routing of run f4 still ends with 4,564 gcell
 edges of overflow, nearly all in the pad ring beside the link strips and the
 calibration pair, where the router has no capacity, so detailed routing takes
 over from there. The routed database, the sealed GDS and the complete
@@ -40,7 +40,7 @@ over from there. The routed database, the sealed GDS and the complete
 | Cells | about 30,000, ceiling 60,000 | 32,406 at synthesis | run f4 |
 | Starting utilization | 54% over the whole core | 53.1% (core 1,542.24 um, die 2,268.00 um) | run f4 |
 | Keep-out, pad sides, macro orientation, scan chains | as planned | all 16 floorplan checks pass | `make check-floorplan`, run f4 |
-| Global routing overflow | none | 4,815 gcell edges | run f4, record f4-placement-regions |
+| Global routing overflow | none | 4,564 gcell edges | run f4, record f4-placement-regions |
 | Setup and hold in every mode and corner, extracted | no negative slack | not run on a routed database | |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
