@@ -107,3 +107,28 @@ the clock nets at the normal rule it ended at 4,564::
 
 Not checked: timing after global routing, and the antenna repair that the
 flow's stage would have made before detailed routing.
+
+Detailed routing of run f4
+--------------------------
+
+Detailed routing (``make detail-route RUN=f4 THREADS=14``, filler placed
+first) started from that global route. Its passes took 10 to 16 minutes each
+and left the violation count nearly flat::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 25210 violations.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 100% with 19581 violations.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+        Completing 100% with 19177 violations.
+
+At that rate the 30 passes would take about five hours and still end far
+from clean, so no routed database, GDS or complete sign-off run exists yet.
+The violations were not read by place and layer, since the router writes its
+report only at the end. The likely cause is the same as the global-route
+overflow: nets guided through the pad ring beside the link strips and the
+calibration pair, where there is no free track, and the crowded east half.
+The next placement has to empty those places rather than ask more of the
+router: the link strips' free rows keep drawing reorder and calibration logic
+whose buses cross to the east half, and the calibration pair's channel opens
+toward the east edge.

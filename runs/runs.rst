@@ -19,11 +19,13 @@ p3    8208f8a  placed      -0.029    -0.1      +0.017     not run   not run  716
 ci    878c3c0  placed      -0.029    -0.1      +0.017     not run   not run  716,258     fresh clone, database identical to p3
 r1    4198edd  clock tree  -0.046    -0.046    +0.045     255,609   not run  808,000     tree met within 46 ps; global route overflows at the SRAM column
 f2    50570ca  clock tree  -0.005    -0.005    +0.049     stopped   not run  not read    link and register strips beside the pads; stopped at 30 passes
-f4    36424e3  global      -0.155    -0.225    +0.051     4,564     not run  not read    clusterer spread, lower reserve; overflow left in the pad ring
+f4    d9ee66a  detail rt.  -0.155    -0.225    +0.051     4,564     19,177   not read    clusterer spread, lower reserve; detailed routing stalled
 ====  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
 
 Runs f2 and f4 give slack after the clock tree (slow setup, fast hold) and
-the overflow of global routing with ``-allow_congestion``. Runs f1, f3 and f5
+the overflow of global routing with ``-allow_congestion``. Run f4's DRC count
+is the detailed router's violation count after its third pass, where the run
+was left. Runs f1, f3 and f5
 stopped at placement and are described in the record
 ``f4-placement-regions``.
 

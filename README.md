@@ -9,12 +9,12 @@ two-bit downlink carries configuration packets in, and read answers travel
 back on the uplink. The chip is built flat in IHP SG13G2 with a 64-pad ring,
 nine SRAM macros and a 133 MHz core clock.
 
-![Placed chip, run p3](runs/p3-placed.png)
+![Chip after the clock tree, run f4](runs/f4-clock-tree.png)
 
-The picture shows the placed database of run p3: the pad ring, the west
-column of six two-port macros, the calibration pair in the southeast, the walk
-table beside the empty keep-out at the northeast corner, and the small
-low-density region reserved for the summed-energy floor.
+The picture shows the database of run f4 after the clock tree: the pad ring,
+the west column of six two-port macros, the calibration pair in the southeast,
+and the walk table beside the empty keep-out at the northeast corner. At this
+scale the standard cells do not show.
 
 ## Status
 
@@ -24,9 +24,10 @@ downlink and register block, the uplink output stage and the clusterer in
 their planned regions (runs/f4-placement-regions.rst), which cut the routing
 demand by a quarter. Global routing of run f4 still ends with 4,564 gcell
 edges of overflow, nearly all in the pad ring beside the link strips and the
-calibration pair, where the router has no capacity, so detailed routing takes
-over from there. The routed database, the sealed GDS and the complete
-`signoff` run are the next steps (see Open items). RTL freeze is not declared.
+calibration pair, where the router has no capacity. Detailed routing from
+there left 19,177 violations after three passes of 10 to 16 minutes and was
+not carried further, so no routed database, GDS or complete `signoff` run
+exists yet. RTL freeze is not declared.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -41,6 +42,7 @@ over from there. The routed database, the sealed GDS and the complete
 | Starting utilization | 54% over the whole core | 53.1% (core 1,542.24 um, die 2,268.00 um) | run f4 |
 | Keep-out, pad sides, macro orientation, scan chains | as planned | all 16 floorplan checks pass | `make check-floorplan`, run f4 |
 | Global routing overflow | none | 4,564 gcell edges | run f4, record f4-placement-regions |
+| Detailed routing violations | none | 19,177 after three passes | run f4, record f4-placement-regions |
 | Setup and hold in every mode and corner, extracted | no negative slack | not run on a routed database | |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
@@ -90,9 +92,11 @@ each run that decided something.
 
 ## Open items
 
-Open items with their figures stand in signoff/pending. The main ones are the
-floorplan change that global routing needs (runs/r1-clock-tree-global-route.rst),
-routing, GDS with seal ring and fill, the complete sign-off in
-both modes and all three corners, coverage, gate-level simulation, static IR
-drop, and the
-uplink output budget after the clock tree.
+Open items with their figures stand in signoff/pending. The main one is
+routing: the next placement has to empty the pad-ring side of the link strips
+and the east end of the calibration channel, where global routing leaves its
+overflow and detailed routing stalls. After that come the routed database, the
+sealed GDS (`make finish`, whose seal ring and fill passed the kit's density
+rules on a streamed placed database), the complete sign-off in both modes and
+all three corners, gate-level simulation, static IR drop, the uplink and link
+input timing on extracted parasitics, and RTL freeze.
