@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second reading of the plan added
-cases R13 to R15, and the first placed and routed trials added R16. Each row gives the failing case, its severity, the fix that
+cases R13 to R15, and the placed and routed trials added R16 and R17. Each
+row gives the failing case, its severity, the fix that
 the specification now carries, and the test or run that covers it. A test
 named here is listed in the testbench plan. Whether it passes is recorded in
 the README and in runs/, not here.
@@ -63,4 +64,10 @@ R16      Links 5 to 7 need about 20,000 um2 each after scan. The      serious   
          south strip of the plan, 100 um high up to the calibration             120 um high and each third holds its link at about half      5 to 7 each in 39,217 um2 of rows); link
          pair's halo, gives each a 32,400 um2 third, 62% full before            density. The column still ends 200 um below the core's       clock insertion delays after the clock tree
          buffers and gates.                                                     north edge.
+R17      The plan's calibration pair leaves 60 um of rows between     serious   The pair stands against the core's east edge with its        global-route probe of the placed database
+         its halo and the macro column's. Every net from the south              20 um halo, 113 um east of the plan, so the gap between      (run f11, 359 gcell edges after five passes,
+         strip and the calibration channel to the reorder and the               it and the column is 173 um of rows. The reorder             against 1,362 in run f6 with the plan's
+         east half crosses there. In run f6, 450 to 530 nets crossed            occupancy starts at the gap's north end, beside the          position)
+         the gap at the height of ``u_cal_e``, and global routing               first reorder channel's mouth.
+         left its overflow in the gap and over the macro.
 =======  ===========================================================  ========  ===========================================================  ==============================================

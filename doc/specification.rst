@@ -520,22 +520,35 @@ and pairs stand 40 um apart. The calibration pair ``u_cal_t`` (MX) and
 clusterer. No macro is rotated by 90 degrees, and each has a 20 um halo.
 The column starts 140 um above the core's south edge, 20 um higher than the
 plan, so that the south strip below it holds links 5 to 7 at about half
-density (review finding R16).
+density (review finding R16). The calibration pair stands against the east
+edge, 113 um east of the plan, so that 173 um of rows lie between its halo
+and the column's. Every net from the south strip and the calibration channel
+to the reorder and the east half passes through that gap (review finding
+R17).
 
 The pad-bound units have strips of their own beside their pads. Links 0 to 3
-take equal slices of the west strip between the column's halos, links 5 to 7
-equal thirds of the south strip up to the calibration pair's halo, link 4
-the northwest corner, and the downlink receiver, command decoder and
-registers the north strip up to the keep-out. The uplink output registers
+take equal slices of the west strip between the column's halos, the merge
+the southwest corner where their buses come down the strip, links 5 to 7
+equal thirds of the rest of the south strip up to the calibration pair's
+halo, link 4 the northwest corner, and the downlink receiver, command decoder
+and registers the north strip up to the keep-out. The uplink output registers
 sit in a 40 x 120 um box at the east edge, centered on the ``uplink_clk``
 pad. Left alone, the placer pulls these units toward the middle of the core
 by their wide buses, so their registers are spread evenly over their strips
 and held there during global placement, and their gates follow. They are
-free again for detailed placement, repair and the clock tree. The
-clusterer's registers are spread in the same way over the east half between
-the calibration pair and the walk table, since the placer would otherwise
-pack its join logic, the densest wiring of the chip, into a narrow band
-against the east edge. The other units are placed freely between the macros.
+free again for detailed placement, repair and the clock tree.
+
+Three core units are held the same way. The calibration registers fill the
+pair's channel and the gap's rows up to the channel's height. The reorder
+occupancy (768 count registers with two 256-way reads) takes the gap beside
+``u_cal_e`` and a 240 um wide box east of the column up to the top of
+``u_rob3``, so it spans both reorder channel mouths. Left free, it filled the
+spare rows of the link strips, and its buses then ran the length of the strip
+and crowded out the link nets. The clusterer's registers are spread over the
+east half between the occupancy, the calibration pair and the walk table,
+since the placer would otherwise pack its join logic, the densest wiring of
+the chip, into a narrow band against the east edge. The other units are
+placed freely between the macros.
 
 A region of 15,000 um2 between ``u_walk`` and the mouth of the FIFO channel
 carries a partial placement blockage of 25% for the summed-energy floor, which

@@ -62,7 +62,12 @@ set fifo_mouth_x [expr {$column_x + 702.83}]
 set fifo_mouth_y [expr {$y - $pair_gap - $rob_height - $channel / 2}]
 
 # Calibration pair in the southeast, facing the channel that holds calib
-set cal_x [expr {$core_side - 550.0}]
+# The pair sits against the east edge, 113 um east of the plan's place, so that the gap
+# between it and the macro column is 170 um wide instead of 60 um. Every net from the
+# south strip and the calibration channel to the reorder and the east half crosses
+# that gap (design review R17).
+set cal_width 416.64
+set cal_x [expr {$core_side - $cal_width - 20.0}]
 set y [place_sram $cal u_cal_t $cal_x 60.0 MX]
 place_sram $cal u_cal_e $cal_x [expr {$y + $cal_height + $channel}] R0
 

@@ -1,10 +1,12 @@
-# Registers of the pad-bound units and the clusterer, held in their planned regions
+# Registers of the pad-bound units and the core pipeline, held in their planned regions
 #
 # Left alone, the placer pulls the link receivers, the downlink and register block and
-# the uplink output stage toward the middle of the core by their wide buses, and packs
-# the clusterer tightly against the east edge. Their registers are therefore spread
-# evenly over their regions and held there during global placement, and their gates
-# follow by connectivity. flow/release_registers.tcl frees them again afterwards.
+# the uplink output stage toward the middle of the core by their wide buses, packs
+# the clusterer tightly against the east edge, and fills the free rows of the link
+# strips with the reorder occupancy and the merge, whose buses then run the length of
+# the strip. Their registers are therefore spread evenly over their regions and held
+# there during global placement, and their gates follow by connectivity.
+# flow/release_registers.tcl frees them again afterwards.
 # Placement fences are not used, because this version of the global placer counts
 # the rows outside a fence against its area and diverges.
 
@@ -28,8 +30,11 @@ proc pad_unit {name} {
   if {[string first u_core.u_uplink_tx. $name] == 0} {
     return uplink
   }
-  if {[string first u_core.u_clusterer. $name] == 0} {
-    return clusterer
+  foreach {prefix label} {u_core.u_clusterer. clusterer u_core.u_reorder.occupancy occupancy
+                          u_core.u_hit_merge. merge u_core.u_calib. calib} {
+    if {[string first $prefix $name] == 0} {
+      return $label
+    }
   }
   return ""
 }
@@ -51,21 +56,24 @@ proc macro_box {name} {
 set halo 20.0
 lassign [macro_box u_rob0] column_x column_bottom
 lassign [macro_box u_fifo_hi] - - column_east column_top
-lassign [macro_box u_cal_t] cal_x
-lassign [macro_box u_cal_e] - - - cal_top
+lassign [macro_box u_cal_t] cal_x - cal_east cal_channel_bottom
+lassign [macro_box u_cal_e] - cal_channel_top - cal_top
+lassign [macro_box u_rob3] - - - reorder_top
 lassign [macro_box u_walk] - walk_bottom
 
 # Strips in core coordinates
 # The west strip runs from the macro column's south halo to its north halo and is cut
-# into four equal slices for links 0 to 3. Links 5 to 7 share the south strip in equal
-# thirds up to the calibration pair's halo. Link 4 takes the northwest corner, and the
-# downlink and register block the north strip up to the keep-out, with a step south
-# beside the column's northeast corner.
+# into four equal slices for links 0 to 3. The merge takes the southwest corner, where
+# the buses of links 0 to 4 come down the strip, and links 5 to 7 share the rest of the
+# south strip in equal thirds up to the calibration pair's halo. Link 4 takes the
+# northwest corner, and the downlink and register block the north strip up to the
+# keep-out, with a step south beside the column's northeast corner.
 set strip_top [expr {$column_top + $halo}]
 set strip_bottom [expr {$column_bottom - $halo}]
 set west_width [expr {$column_x - $halo}]
 set slice [expr {($strip_top - $strip_bottom) / 4}]
-set south_width [expr {($cal_x - $halo) / 3}]
+set merge_width 150.0
+set south_width [expr {($cal_x - $halo - $merge_width) / 3}]
 set link4_width 250.0
 set keepout_x [expr {double([lindex $::keepout 0] - [$core xMin]) / $dbu}]
 set step_east [expr {$column_east + $halo}]
@@ -76,9 +84,10 @@ for {set link 0} {$link < 4} {incr link} {
     $west_width [expr {$strip_bottom + ($link + 1) * $slice}]]
 }
 for {set link 5} {$link < 8} {incr link} {
-  lappend boxes link$link [list [expr {($link - 5) * $south_width}] 0 \
-    [expr {($link - 4) * $south_width}] $strip_bottom]
+  lappend boxes link$link [list [expr {$merge_width + ($link - 5) * $south_width}] 0 \
+    [expr {$merge_width + ($link - 4) * $south_width}] $strip_bottom]
 }
+lappend boxes merge [list 0 0 $merge_width $strip_bottom]
 lappend boxes link4 [list 0 $strip_top $link4_width $core_side]
 lappend boxes north [list $link4_width $strip_top $keepout_x $core_side]
 lappend boxes north [list $step_east [expr {$strip_top - 100.0}] $keepout_x $strip_top]
@@ -93,11 +102,24 @@ set pad_y [expr {double(([$pad_box yMin] + [$pad_box yMax]) / 2 - [$core yMin]) 
 lappend boxes uplink [list [expr {$core_side - 40.0}] [expr {$pad_y - 60.0}] $core_side \
   [expr {$pad_y + 60.0}]]
 
-# Clusterer between the calibration pair and the walk table
+# Calibration in the channel of its pair and west of the pair up to the channel
+lappend boxes calib [list $cal_x [expr {$cal_channel_bottom + $halo}] $cal_east \
+  [expr {$cal_channel_top - $halo}]]
+lappend boxes calib [list $step_east $strip_bottom [expr {$cal_x - $halo}] $cal_channel_top]
+
+# Reorder occupancy east of the column, from the first reorder channel's mouth beside
+# u_cal_e up to the top of u_rob3
+# The 768 count registers and their 256-way reads stay together here instead of
+# filling the free rows of the link strips.
+set occupancy_east [expr {$step_east + 240.0}]
+lappend boxes occupancy [list $step_east $cal_channel_top [expr {$cal_x - $halo}] [expr {$cal_top + $halo}]]
+lappend boxes occupancy [list $step_east [expr {$cal_top + $halo}] $occupancy_east $reorder_top]
+
+# Clusterer between the occupancy, the calibration pair and the walk table
 # Its one-cycle join is the densest wiring of the chip, so its registers are spread
-# over the whole east half between the two macros instead of the tight cluster that
-# the placer forms against the east edge.
-lappend boxes clusterer [list $cal_x [expr {$cal_top + $halo}] [expr {$core_side - 50.0}] \
+# over the east half between the two macros instead of the tight cluster that the
+# placer forms against the east edge.
+lappend boxes clusterer [list $occupancy_east [expr {$cal_top + $halo}] [expr {$core_side - 50.0}] \
   [expr {$walk_bottom - $halo}]]
 
 # Named cells of each unit, in name order so that the bits of a register stay together

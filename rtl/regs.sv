@@ -237,7 +237,6 @@ module regs (
 
   // Event counters
   logic [NumCounters-1:0] counter_event;
-  logic [31:0]            counter_step [NumCounters];
   logic [31:0]            counter_value [NumCounters];
 
   assign counter_event = {read_dropped,
@@ -252,20 +251,34 @@ module regs (
                           drop_late,
                           link_hit};
 
+  // The event counters add one, so the upper half takes its carry from an AND of the
+  // lower half's bits instead of the 32-bit carry chain, which missed the core clock
+  // at the slow corner by 0.13 ns after placement.
   for (genvar i = 0; i < NumCounters; i++) begin : g_counter
     if (i == CounterDropSync) begin : g_sum
-      assign counter_step[i] = {21'd0, drop_sync_amount};
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          counter_value[i] <= '0;
+        end else if (counter_clear) begin
+          counter_value[i] <= '0;
+        end else if (counter_event[i]) begin
+          counter_value[i] <= counter_value[i] + {21'd0, drop_sync_amount};
+        end
+      end
     end else begin : g_one
-      assign counter_step[i] = 32'd1;
-    end
+      logic lower_full;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        counter_value[i] <= '0;
-      end else if (counter_clear) begin
-        counter_value[i] <= '0;
-      end else if (counter_event[i]) begin
-        counter_value[i] <= counter_value[i] + counter_step[i];
+      assign lower_full = &counter_value[i][15:0];
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          counter_value[i] <= '0;
+        end else if (counter_clear) begin
+          counter_value[i] <= '0;
+        end else if (counter_event[i]) begin
+          counter_value[i][15:0] <= counter_value[i][15:0] + 16'd1;
+          counter_value[i][31:16] <= counter_value[i][31:16] + {15'd0, lower_full};
+        end
       end
     end
   end
