@@ -229,8 +229,10 @@ Address  Name                  Type  Reset        Function
 0x31     ``FLOOR_DROPS``       R     0            reserved, reads 0
 =======  ====================  ====  ===========  =================================================================================
 
-Counters are 32 bits and wrap. A link whose enable bit is 0 still receives
-and aligns, but its hits are discarded at the merge and not counted.
+Counters are 32 bits and wrap. Each counts its event one core cycle after
+the event, because the events are registered at the register block. A link
+whose enable bit is 0 still receives and aligns, but its hits are discarded
+at the merge and not counted.
 ``LINK_STATUS`` bits come from the link clock domains through synchronizers,
 so a flag is seen up to four core cycles after its cause. ``LOCAL_TIME``
 reads the value when the read is sampled.

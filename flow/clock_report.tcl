@@ -97,3 +97,8 @@ report_checks -path_delay max -to $uplink_outputs -group_path_count 13 -format e
 report_checks -path_delay min -to $uplink_outputs -group_path_count 13 -format end -digits 3
 report_checks -path_delay max -to $uplink_outputs -digits 3
 report_checks -path_delay min -to $uplink_outputs -digits 3
+
+# Link and downlink inputs against their own clocks
+set link_inputs [get_ports {link_data[*] downlink_data[*] downlink_valid}]
+report_checks -path_delay max -from $link_inputs -group_path_count 11 -format end -digits 3
+report_checks -path_delay min -from $link_inputs -group_path_count 11 -format end -digits 3

@@ -217,39 +217,38 @@ module regs (
     end
   end
 
-  // Discarded record count
-  // The reorder unit sits far from here, so its count is registered before
-  // the 32-bit add.
-  logic        drop_sync_held;
-  logic [10:0] drop_sync_amount;
+  // Counter events
+  // The events come from units across the core, so they are registered here before
+  // the counters, together with the discarded record count. Every counter counts
+  // one cycle after its event.
+  logic [NumCounters-1:0] unit_event;
+  logic [NumCounters-1:0] counter_event;
+  logic [10:0]            drop_sync_amount;
+  logic [31:0]            counter_value [NumCounters];
+
+  assign unit_event = {read_dropped,
+                       bad_packet,
+                       cluster_dropped,
+                       cluster_evicted,
+                       cluster_written,
+                       sync_step,
+                       drop_sync_valid,
+                       drop_overflow,
+                       drop_early,
+                       drop_late,
+                       link_hit};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drop_sync_held <= 1'b0;
+      counter_event <= '0;
       drop_sync_amount <= '0;
     end else begin
-      drop_sync_held <= drop_sync_valid;
+      counter_event <= unit_event;
       if (drop_sync_valid) begin
         drop_sync_amount <= drop_sync_count;
       end
     end
   end
-
-  // Event counters
-  logic [NumCounters-1:0] counter_event;
-  logic [31:0]            counter_value [NumCounters];
-
-  assign counter_event = {read_dropped,
-                          bad_packet,
-                          cluster_dropped,
-                          cluster_evicted,
-                          cluster_written,
-                          sync_step,
-                          drop_sync_held,
-                          drop_overflow,
-                          drop_early,
-                          drop_late,
-                          link_hit};
 
   // The event counters add one, so the upper half takes its carry from an AND of the
   // lower half's bits instead of the 32-bit carry chain, which missed the core clock
