@@ -115,6 +115,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# The router's passes after the 30th only trade a few markers near the pad ring, so
-# they are cut there and what is left is reported as DRC.
-export DETAILED_ROUTE_END_ITERATION = 30
+# The router's passes after the 30th only trade a few markers, so they are cut there
+# and what is left is reported as DRC. Its report is written after every pass, so the
+# violations of a run that does not converge can be read by place and layer.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 30 -drc_report_iter_step 1 -verbose 1

@@ -35,11 +35,14 @@ foreach entry $::sram_clock_pins {
     set front $next
   }
 
-  # Nearest register leaf with room
+  # Leaf buffer of its own beside the pin
+  # The leaves near the macros are mostly full, and the nearest one with room lay up to
+  # 1,570 um from the walk table (run f12), whose clock then came 0.74 ns after its
+  # address registers'. Each pin therefore gets a copy of the nearest register leaf's
+  # driver, on that driver's input net where it has room below the fanout limit.
   set best NULL
   set best_distance 0
   foreach net $leaves {
-    if {[llength [$net getITerms]] > 8} continue
     set registers 1
     foreach sink [$net getITerms] {
       if {[$sink getIoType] eq "INPUT" && ![string match sg13g2_*df* [[[$sink getInst] getMaster] getName]]} {
@@ -49,6 +52,8 @@ foreach entry $::sram_clock_pins {
     if {!$registers} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {[llength [$parent getITerms]] > 8} continue
     lassign [[$driver getInst] getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
@@ -57,11 +62,20 @@ foreach entry $::sram_clock_pins {
     }
   }
   if {$best eq "NULL"} {
-    utl::error FLW 931 "No leaf net with room for $inst_name/$pin_name."
+    utl::error FLW 931 "No register leaf with room on its input net for $inst_name/$pin_name."
   }
-  $iterm connect $best
-  puts [format "SRAM clock %s/%s on %s, %.1f um from its driver" $inst_name $pin_name \
-    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set name [string map {. _ / _} $inst_name]_$pin_name
+  set copy [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_sram_$name]
+  set output [odb::dbNet_create $block clknet_sram_$name]
+  $output setSigType CLOCK
+  [$copy findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  [$copy findITerm X] connect $output
+  $iterm connect $output
+  $copy setLocation $pin_x $pin_y
+  $copy setPlacementStatus PLACED
+  puts [format "SRAM clock %s/%s on a copy of %s, %.1f um from the pin" $inst_name $pin_name \
+    [$leaf_driver getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # Clock nets over the fanout limit
