@@ -70,6 +70,12 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Placement, with the scan chains stitched once the flip-flops have their places
 export PLACE_DENSITY = 0.60
+
+# One site of padding on each side of every cell
+# Without it the clusterer and the occupancy packed to 80 to 87% of their rows after
+# repair, and detailed routing left most of its Metal2 shorts there (run f13).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export SKIP_REPORT_METRICS = 1
 
@@ -115,7 +121,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# The router's passes after the 30th only trade a few markers, so they are cut there
-# and what is left is reported as DRC. Its report is written after every pass, so the
-# violations of a run that does not converge can be read by place and layer.
-export DETAILED_ROUTE_ARGS = -droute_end_iter 30 -drc_report_iter_step 1 -verbose 1
+# The router stops after eight passes, which take about an hour and a half here, and
+# what is left is reported as DRC. On the present placement its count falls little
+# after the second pass (runs/f13-detailed-routing.rst). Its report is written after
+# every pass, so the violations can be read by place and layer while it runs.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 8 -drc_report_iter_step 1 -verbose 1
