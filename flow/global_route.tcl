@@ -16,9 +16,11 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 # Layer capacity
 # Metal2 and Metal3 keep the most room for pin access. A reserve of half of Metal2 left
 # the link strips short of vertical tracks, and the router then ran their nets through
-# the pad ring (runs/f6-reorder-regions.rst), so Metal2 keeps 0.3 like Metal3.
+# the pad ring (runs/f6-reorder-regions.rst). At 0.3 the detailed router found Metal2
+# too crowded for pin access, and 0.45 left it a fifth fewer violations after two passes
+# for some overflow beside u_cal_e (runs/f13-detailed-routing.rst).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
