@@ -121,8 +121,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# The router stops after eight passes, which take about an hour and a half here, and
+# The router stops after five passes, which take about an hour here, and
 # what is left is reported as DRC. On the present placement its count falls little
 # after the second pass (runs/f13-detailed-routing.rst). Its report is written after
 # every pass, so the violations can be read by place and layer while it runs.
-export DETAILED_ROUTE_ARGS = -droute_end_iter 8 -drc_report_iter_step 1 -verbose 1
+export DETAILED_ROUTE_ARGS = -droute_end_iter 5 -drc_report_iter_step 1 -verbose 1

@@ -51,7 +51,7 @@ wires start on Metal2. Global routing then ended at 863, in the gap beside
 ``u_cal_e`` and across the macro itself, but detailed routing left fewer
 violations: 28,760 after the first pass, 12,812 after the second, 12,167 after
 the third, and 9,787 at 40% of the fourth, where it was stopped. It was then
-started again with the router cut after eight passes, so that it writes a
+started again with the router cut after five passes, so that it writes a
 database that can go on to the GDS and the sign-off run.
 
 Run f14 is f13 with one site of padding on each side of every cell in global
