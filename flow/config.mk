@@ -71,11 +71,6 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement, with the scan chains stitched once the flip-flops have their places
 export PLACE_DENSITY = 0.60
 
-# One site of padding on each side of every cell
-# Without it the clusterer and the occupancy packed to 80 to 87% of their rows after
-# repair, and detailed routing left most of its Metal2 shorts there (run f13).
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export SKIP_REPORT_METRICS = 1
 

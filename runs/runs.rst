@@ -20,12 +20,23 @@ ci    878c3c0  placed      -0.029    -0.1      +0.017     not run   not run  716
 r1    4198edd  clock tree  -0.046    -0.046    +0.045     255,609   not run  808,000     tree met within 46 ps; global route overflows at the SRAM column
 f2    50570ca  clock tree  -0.005    -0.005    +0.049     stopped   not run  not read    link and register strips beside the pads; stopped at 30 passes
 f4    d9ee66a  detail rt.  -0.155    -0.225    +0.051     4,564     19,177   not read    clusterer spread, lower reserve; detailed routing stalled
+f6    20b160f  detail rt.  +0.004    0.000     +0.078     1,132     stopped  814,731     occupancy, merge and calibration held; Metal2 reserve 0.3
+f11   5bcf16c  detail rt.  -1.469    -10.441   +0.061     91        31,062   816,669     calibration pair at the east edge (R17); rebuffer chain on a counter
+f12   a4d2f36  detail rt.  -0.020    -0.032    -0.122     71        16,021   818,260     counter events registered; walk table clock late
+f13   8624af3  detail rt.  -0.014    -0.014    +0.018     68        15,792   815,921     a leaf buffer for each SRAM clock pin
+f13b  3a467a1  detail rt.  -0.014    -0.014    +0.018     863       RESULT   815,921     f13 with the Metal2 reserve at 0.45, router cut after five passes
+f14   bd9cf01  clock tree  -0.668    -2.468    +0.049     1,046     not run  820,098     one site of cell padding; logic spilled into the link strips
 ====  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
 
-Runs f2 and f4 give slack after the clock tree (slow setup, fast hold) and
-the overflow of global routing with ``-allow_congestion``. Run f4's DRC count
-is the detailed router's violation count after its third pass, where the run
-was left. Runs f1, f3 and f5
+Runs f2 to f14 give slack after the clock tree (slow setup, fast hold, placement
+parasitics) and the overflow of global routing with ``-allow_congestion``. The
+DRC count of a run that was stopped is the detailed router's count after its
+last finished pass (f4 and f12 after the third and second, f11 after the
+first, f13 after the second). Area is the standard-cell area after the clock
+tree. Runs f6 and f11 were placed from the working tree between the commits
+named and are described in the record ``f6-reorder-regions``, runs f12 to f14
+in ``f13-detailed-routing``. Run f13b took f13's clock tree (commit 8624af3)
+and routed it with the scripts of the commit named. Runs f1, f3 and f5
 stopped at placement and are described in the record
 ``f4-placement-regions``.
 
