@@ -497,10 +497,10 @@ removes them.
 ===============================  ============  ===========================================
 Quantity                         Value         Source
 ===============================  ============  ===========================================
-standard-cell area at synthesis  559,015 um2   run p3, NUM_CLUSTERS 6
+standard-cell area at synthesis  555,682 um2   RTL freeze, run f13, NUM_CLUSTERS 6
 macro area                       704,704 um2   nine macros, kit LEF
-side at 54%                      1,529.8 um    sqrt((559,015 + 704,704) / 0.54)
-core side                        1,542.24 um   rounded to 30.24 um, 53.1%
+side at 54%                      1,527.8 um    sqrt((555,682 + 704,704) / 0.54)
+core side                        1,542.24 um   nearest multiple of 30.24 um, 53.0%
 core to die edge                 362.88 um     ring gap, 180 um pads, bond pads, seal ring
 die side                         2,268.00 um
 keep-out                         350 x 350 um  northeast core corner
@@ -508,7 +508,8 @@ keep-out                         350 x 350 um  northeast core corner
 
 The side and the core's corner are whole multiples of 30.24 um, where the
 0.48 um placement site and the 3.78 um row height meet, so rows fill the core
-exactly. The outline is taken again from each synthesis until RTL freeze.
+exactly. The outline was taken again from each synthesis until RTL freeze
+and is now fixed at the figures above.
 
 The six two-port macros stand in one column on the west side, from the
 south ``u_rob0`` (MX), ``u_rob1`` (R0), ``u_rob2`` (MX), ``u_rob3`` (R0),

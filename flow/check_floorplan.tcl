@@ -54,9 +54,13 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 verdict core_square [expr {abs($core_width - $core_height) < 0.01}] \
   [format "core %.2f x %.2f um" $core_width $core_height]
-verdict utilization [expr {$start >= 53.0 && $start <= 55.0}] \
-  [format "%.1f%% of the core at synthesis, 53 to 55%% allowed; %.1f%% in this database" \
-    $start $current]
+# The side is the multiple of 30.24 um nearest to the side at 54%, as the outline is
+# drawn, so the starting utilization lies within one grid step of 54%.
+set side_at_target [expr {sqrt([cell_area_of [[$synth_db getChip] getBlock] 1] / 0.54) / $dbu}]
+set grid_side [expr {round($side_at_target / 30.24) * 30.24}]
+verdict utilization [expr {abs($core_width - $grid_side) < 0.01}] \
+  [format "%.1f%% of the core at synthesis, side %.2f um for %.2f um at 54%%; %.1f%% in this database" \
+    $start $core_width $side_at_target $current]
 
 # Keep-out at the northeast core corner
 set keepout_x1 [expr {[$core xMax] - round(350 * $dbu)}]
