@@ -286,6 +286,11 @@ for pattern in patterns:
     step(f"{name} filled")
 added_cells = {ring_cell.name} | {f"seb_fill_{name}" for name in fill_cells}
 
+# Fill cells that found no room stay unplaced, and would stand as extra top cells
+for cell in list(layout.top_cells()):
+    if cell.name != top_name:
+        layout.delete_cell(cell.cell_index())
+
 # Written under another name until checked
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
@@ -301,7 +306,8 @@ for inst in list(check_top.each_inst()):
     if inst.cell.name in added_cells:
         inst.delete()
 for name in added_cells:
-    check.prune_cell(check.cell(name).cell_index(), -1)
+    if check.cell(name) is not None:
+        check.prune_cell(check.cell(name).cell_index(), -1)
 for layer in check.layer_indexes():
     info = check.get_info(layer)
     if original.find_layer(info.layer, info.datatype) is None and check_top.bbox(layer).empty():
