@@ -24,7 +24,7 @@ f6    20b160f  detail rt.  +0.004    0.000     +0.078     1,132     stopped  814
 f11   5bcf16c  detail rt.  -1.469    -10.441   +0.061     91        31,062   816,669     calibration pair at the east edge (R17); rebuffer chain on a counter
 f12   a4d2f36  detail rt.  -0.020    -0.032    -0.122     71        16,021   818,260     counter events registered; walk table clock late
 f13   8624af3  detail rt.  -0.014    -0.014    +0.018     68        15,792   815,921     a leaf buffer for each SRAM clock pin
-f13b  3a467a1  detail rt.  -0.014    -0.014    +0.018     863       RESULT   815,921     f13 with the Metal2 reserve at 0.45, router cut after five passes
+f13b  3a467a1  sign-off    -4.936    -2310     -0.258     863       2,095    815,921     f13 with the Metal2 reserve at 0.45, router cut after five passes
 f14   bd9cf01  clock tree  -0.668    -2.468    +0.049     1,046     not run  820,098     one site of cell padding; logic spilled into the link strips
 ====  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
 
@@ -36,7 +36,9 @@ first, f13 after the second). Area is the standard-cell area after the clock
 tree. Runs f6 and f11 were placed from the working tree between the commits
 named and are described in the record ``f6-reorder-regions``, runs f12 to f14
 in ``f13-detailed-routing``. Run f13b took f13's clock tree (commit 8624af3)
-and routed it with the scripts of the commit named. Runs f1, f3 and f5
+and routed it with the scripts of the commit named. Its slack is the sign-off
+command's on the extracted final database (slow setup, fast hold), and its
+DRC count the router's after five passes (record ``f13b-first-signoff``). Runs f1, f3 and f5
 stopped at placement and are described in the record
 ``f4-placement-regions``.
 

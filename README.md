@@ -9,47 +9,56 @@ two-bit downlink carries configuration packets in, and read answers travel
 back on the uplink. The chip is built flat in IHP SG13G2 with a 64-pad ring,
 nine SRAM macros and a 133 MHz core clock.
 
-![Chip after the clock tree, run f4](runs/f4-clock-tree.png)
+![Routed chip, run f13b](runs/f13b-routed.png)
 
-The picture shows the database of run f4 after the clock tree: the pad ring,
-the west column of six two-port macros, the calibration pair in the southeast,
-and the walk table beside the empty keep-out at the northeast corner. At this
-scale the standard cells do not show.
+The picture shows the routed database of run f13b: the pad ring, the west
+column of six two-port macros with the link strips beside it, the
+calibration pair against the east edge, the walk table, and the empty
+keep-out at the northeast corner. The routing (magenta) is densest over the
+clusterer and the reorder occupancy east of the column.
 
 ## Status
 
-The chip is not signed off. The RTL, the testbench and the flow through global
-routing are in place. The placement now holds the link receivers, the
-downlink and register block, the uplink output stage and the clusterer in
-their planned regions (runs/f4-placement-regions.rst), which cut the routing
-demand by a quarter. Global routing of run f4 still ends with 4,564 gcell
-edges of overflow, nearly all in the pad ring beside the link strips and the
-calibration pair, where the router has no capacity. Detailed routing from
-there left 19,177 violations after three passes of 10 to 16 minutes and was
-not carried further, so no routed database, GDS or complete `signoff` run
-exists yet. RTL freeze is not declared.
+The chip is not signed off. RTL freeze is declared: the RTL of commit a4d2f36
+synthesizes to 31,918 standard cells of 555,682 um2 (without the 8,518
+buffers that the floorplan step removes), which with the 704,704 um2 of
+macros fixes the core at 1,542.24 x 1,542.24 um (53.0% starting utilization,
+the 30.24 um grid step nearest to 54%) and the die at 2,268.00 x 2,268.00 um.
+Later RTL changes need a reason from a report, a review or a failing test.
+
+Run f13b is the first run that reached a routed, sealed and filled GDS and a
+complete `signoff` run (runs/f13b-first-signoff.rst). The placement holds the
+link receivers, the merge, the calibration, the reorder occupancy, the
+clusterer, the north block and the uplink outputs in planned regions, and the
+calibration pair stands against the east edge (runs/f6-reorder-regions.rst,
+design review R17). Global routing then ends at 68 to 863 gcell edges of
+overflow, depending on the Metal2 reserve, instead of 4,564. Detailed routing
+was cut after five passes with 2,095 violations, most of them Metal4 shorts
+over `u_cal_e` (runs/f13-detailed-routing.rst). The timing of the routed
+database misses badly on the reorder bank enables, which is not yet
+diagnosed.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, slow corner | 7.5 ns (133 MHz) | WNS -0.155 ns, TNS -0.225 ns after the clock tree | run f4, commit 36424e3 |
-| Hold, fast corner | no negative slack | +0.051 ns after the clock tree | run f4, commit 36424e3 |
-| Uplink output setup | 6 ns at the board | -0.052 ns on `uplink_data[1]` after the clock tree | run f4, commit 36424e3 |
-| Hits lost, sustained workload | 0 | 0 | `signoff --only bench`, commit a8f5ba5 |
-| Sustained throughput | at least 12.8 Mhits/s | 12.8 Mhits/s | `signoff --only bench`, commit a8f5ba5 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 15 of 20 | `signoff --only mutants`, record bench-mutants-2 |
-| Coverage | 90% of lines and branches | 99.8% and 99.5% | `signoff --only coverage`, commit 50570ca |
-| Cells | about 30,000, ceiling 60,000 | 32,406 at synthesis | run f4 |
-| Starting utilization | 54% over the whole core | 53.1% (core 1,542.24 um, die 2,268.00 um) | run f4 |
-| Keep-out, pad sides, macro orientation, scan chains | as planned | all 16 floorplan checks pass | `make check-floorplan`, run f4 |
-| Global routing overflow | none | 4,564 gcell edges | run f4, record f4-placement-regions |
-| Detailed routing violations | none | 19,177 after three passes | run f4, record f4-placement-regions |
-| Setup and hold in every mode and corner, extracted | no negative slack | not run on a routed database | |
-| Static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Core clock, slow corner | 7.5 ns (133 MHz) | WNS -4.936 ns extracted (-0.014 ns after the clock tree) | run f13b, commit 3a467a1 |
+| Hold, every corner | no negative slack | -0.258 ns at the fast corner, extracted | run f13b, commit 3a467a1 |
+| Uplink output setup | 6 ns at the board | -0.186 ns on `uplink_data[1]`, extracted | run f13b, commit 3a467a1 |
+| Shift mode | timed at 20 MHz | hold -3.446 ns on link inputs, extracted | run f13b, commit 3a467a1 |
+| Hits lost, sustained workload | 0 | 0 | `signoff` run f13b |
+| Sustained throughput | at least 12.8 Mhits/s | 12.8 Mhits/s | `signoff` run f13b |
+| Mutants, coverage | as the command's bars | passed | `signoff` run f13b |
+| Gate-level simulation, equivalence | pass | passed | `signoff` run f13b |
+| Static IR drop | 3% per rail | passed | `signoff` run f13b |
+| Cells | about 30,000, ceiling 60,000 | 31,918 at synthesis | RTL freeze, commit a4d2f36 |
+| Starting utilization | 54% over the whole core | 53.0% (core 1,542.24 um, die 2,268.00 um) | RTL freeze |
+| Keep-out, pad sides, macro orientation, scan chains | as planned | all 16 floorplan checks pass | final database of run f13b |
+| Global routing overflow | none | 863 gcell edges | run f13b |
+| Detailed routing violations | none | 2,095 after five passes, 285 shorts | run f13b |
+| Antennas | none | 78 nets | run f13b |
+| Density | kit rules | every layer within limits, one M2Fil.h marker | run f13b |
+| Scan shift of the final netlist | every chain flushes | 6 of 12 checks fail | run f13b |
 
-Two coverage items are not reached by any bench run: the clamp of a window
-written above 256 in the clusterer, and the saturation of the downlink's idle
-run counter.
+The open items with their figures stand in signoff/pending.
 
 ## Tools
 
@@ -92,11 +101,8 @@ each run that decided something.
 
 ## Open items
 
-Open items with their figures stand in signoff/pending. The main one is
-routing: the next placement has to empty the pad-ring side of the link strips
-and the east end of the calibration channel, where global routing leaves its
-overflow and detailed routing stalls. After that come the routed database, the
-sealed GDS (`make finish`, whose seal ring and fill passed the kit's density
-rules on a streamed placed database), the complete sign-off in both modes and
-all three corners, gate-level simulation, static IR drop, the uplink and link
-input timing on extracted parasitics, and RTL freeze.
+The next placement has to keep nets off the calibration pair and lower the
+peak density in the clusterer and the reorder occupancy without pushing logic
+into the link strips. After that come the remaining routing violations, the
+timing of the routed database in both modes, the antennas, and the scan shift
+of the final netlist. signoff/pending lists every open item with its figure.
