@@ -43,7 +43,7 @@ Group        Result on run f13b
 ===========  ======================================================================
 passed       lock, design, bench, coverage, mutants, size, structure, equiv,
              gatesim, crossings, placement, macros, grid, parasitics, power, ir,
-             corners, sdc, constrained, exceptions
+             corners, sdc, constrained, exceptions, rtl
 routing      2,095 rule violations, 285 shorts between nets
 antenna      78 nets over the ratio, worst 480.85 of 200 on Metal4
 slack        slow setup -4.936 ns, 1,895 endpoints (``stage2_time[9]`` to
@@ -55,8 +55,9 @@ electrical   slew and capacitance over Liberty's limits on 1,256 pins, fanout 19
              on one shift-mode net
 ===========  ======================================================================
 
-The groups drc, lvs, rtl, goals and record had not ended when this record was
-written. Their results are in the pending list once they are known.
+The rtl group passed. LVS found 28 shorts in the layout extracted from the
+GDS, one of them VDD to VSS at a link clock-gate buffer. The groups drc, goals
+and record had not ended when this record was written.
 
 The project's own checks on the final database: the floorplan check passes
 (16 checks), the pad list by edge matches the planned ring, and the kit's
