@@ -76,13 +76,23 @@ route: global-route
 # diodes, the detailed routes of the changed nets and the filler again
 ECO_OPENROAD = REPORTS_DIR=$(CURDIR)/$(REPORTS) $(OPENROAD)
 ECO_LOGS = $(WORK)/logs/ihp-sg13g2/seb/base
+ECO_SPEF_DIR = $(WORK)/eco_spef
+ECO_EXTRACTION = $(OPENROAD) flow/handoff/spef.tcl
 eco-route:
+	mkdir -p $(ECO_SPEF_DIR)
+	HANDOFF_ODB=$(RESULTS)/5_3_fillcell.odb CORNER=slow_1p08V_125C RCX_RULES=$(HANDOFF_RCX_RULES) \
+	  HANDOFF_SPEF=$(ECO_SPEF_DIR)/slow.spef $(ECO_EXTRACTION) > $(ECO_LOGS)/5_4_eco_spef_slow.log
+	HANDOFF_ODB=$(RESULTS)/5_3_fillcell.odb CORNER=fast_1p32V_m40C RCX_RULES=$(HANDOFF_RCX_RULES) \
+	  HANDOFF_SPEF=$(ECO_SPEF_DIR)/fast.spef $(ECO_EXTRACTION) > $(ECO_LOGS)/5_4_eco_spef_fast.log
 	ECO_STEP=setup ECO_CORNERS=slow ECO_SDC=constraints/func.sdc ECO_IN=$(RESULTS)/5_3_fillcell.odb \
-	  ECO_OUT=$(RESULTS)/5_4_eco_setup.odb $(ECO_OPENROAD) flow/eco/repair.tcl > $(ECO_LOGS)/5_4_eco_setup.log
+	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(RESULTS)/5_4_eco_setup.odb $(ECO_OPENROAD) flow/eco/repair.tcl \
+	  > $(ECO_LOGS)/5_4_eco_setup.log
 	ECO_STEP=hold ECO_CORNERS="slow fast" ECO_SDC=$(RESULTS)/5_1_grt.sdc ECO_IN=$(RESULTS)/5_4_eco_setup.odb \
-	  ECO_OUT=$(RESULTS)/5_4_eco_hold.odb $(ECO_OPENROAD) flow/eco/repair.tcl > $(ECO_LOGS)/5_4_eco_hold.log
+	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(RESULTS)/5_4_eco_hold.odb $(ECO_OPENROAD) flow/eco/repair.tcl \
+	  > $(ECO_LOGS)/5_4_eco_hold.log
 	ECO_STEP=shift_hold ECO_CORNERS="slow fast" ECO_SDC=constraints/shift.sdc ECO_IN=$(RESULTS)/5_4_eco_hold.odb \
-	  ECO_OUT=$(RESULTS)/5_4_eco_shift_hold.odb $(ECO_OPENROAD) flow/eco/repair.tcl > $(ECO_LOGS)/5_4_eco_shift_hold.log
+	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(RESULTS)/5_4_eco_shift_hold.odb $(ECO_OPENROAD) flow/eco/repair.tcl \
+	  > $(ECO_LOGS)/5_4_eco_shift_hold.log
 	ECO_BASE=$(RESULTS)/5_3_fillcell.odb ECO_LOCATIONS=$(WORK)/eco_locations.txt $(OPENROAD) flow/eco/locations.tcl \
 	  > $(ECO_LOGS)/5_4_eco_locations.log
 	ECO_STEP=reroute ECO_CORNERS=slow ECO_SDC=constraints/func.sdc ECO_IN=$(RESULTS)/5_4_eco_shift_hold.odb \

@@ -44,6 +44,17 @@ foreach inst [$block getInsts] {
 # routing stage.
 estimate_parasitics -global_routing
 
+# Extracted parasitics of the routed database
+# On run s1n the estimate passed hold at u_cal_e A_DIN by 0.07 ns, where the sign-off
+# extraction missed it by 0.114 ns, so the repair steps on the routed database read
+# the extraction of each corner over the estimate. Nets that a step adds keep the
+# estimate of their global routes.
+if {[info exists ::env(ECO_SPEF_DIR)]} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+  }
+}
+
 puts "ECO step $::env(ECO_STEP), corners $corners, [file tail $::env(ECO_SDC)]"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -5,6 +5,7 @@ set out [open $::env(ECO_LOCATIONS) w]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
-  puts $out "[$inst getName] $x $y [$inst getOrient]"
+  # Written as a Tcl list, since register names hold backslashes and brackets
+  puts $out [list [$inst getName] $x $y [$inst getOrient] [[$inst getMaster] getName]]
 }
 close $out

@@ -5,6 +5,13 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
+# Masters before the step
+set block [ord::get_db_block]
+set base_master [dict create]
+foreach inst [$block getInsts] {
+  dict set base_master [$inst getName] [[$inst getMaster] getName]
+}
+
 global_route -start_incremental
 
 switch $::env(ECO_STEP) {
@@ -16,7 +23,7 @@ switch $::env(ECO_STEP) {
   }
   setup {
     # Setup at the slow corner alone, the uplink outputs included
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
   }
   hold {
     # Hold at both corners, with the uplink outputs left to the single-corner steps as
@@ -28,13 +35,33 @@ switch $::env(ECO_STEP) {
   }
 }
 
+# Legalization of new and resized cells alone
+# Cells that the step left as they were are locked, so that their routes stay valid
+# and the reroute below touches only the nets of the changed cells.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $base_master $name] && [dict get $base_master $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "Cells locked for legalization: [llength $locked]"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_route -end_incremental -allow_congestion
 global_connect
 
 # Slack after the step, on the changed placement
-estimate_parasitics -global_routing
+# With the extraction read, unchanged nets keep their extracted parasitics and the
+# nets that the step changed keep its estimates.
+if {![info exists ::env(ECO_SPEF_DIR)]} {
+  estimate_parasitics -global_routing
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3

@@ -3,21 +3,35 @@
 source [file join [file dirname [info script]] load.tcl]
 
 # Antenna diodes on the detailed routes
+# Only the diodes are legalized. Every other cell is locked meanwhile, as in the
+# repair steps.
 global_route -start_incremental
+set placed {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed $inst
+  }
+}
 repair_antennas sg13g2_antennanp -iterations 1 -allow_congestion
+foreach inst $placed {
+  $inst setPlacementStatus LOCKED
+}
 detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_route -end_incremental -allow_congestion
 
-# Wires of the nets on moved cells
-# The legalization after each repair step moves neighbors of the new cells. Their old
-# wires end beside pins that have left, and on run s1 the router stopped on such a pin
-# (DRT-1231, no access point), so those nets are routed again from their guides.
+# Wires of the nets on new, resized and moved cells
+# Their old wires end beside pins that have left or changed, and on run s1 the router
+# stopped on such a pin (DRT-1231, no access point), so those nets are routed again
+# from their guides.
 set base_location [dict create]
 set locations [open $::env(ECO_LOCATIONS)]
 while {[gets $locations line] >= 0} {
-  lassign $line name x y orient
-  dict set base_location $name [list $x $y $orient]
+  lassign $line name x y orient master
+  dict set base_location $name [list $x $y $orient $master]
 }
 close $locations
 set moved 0
@@ -26,7 +40,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
   set name [$inst getName]
   if {[dict exists $base_location $name] &&
-      [dict get $base_location $name] eq [list {*}[$inst getLocation] [$inst getOrient]]} continue
+      [dict get $base_location $name] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
   incr moved
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -38,7 +52,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-puts "ECO cells new or moved: $moved, nets routed again: [dict size $rerouted]"
+puts "ECO cells new, resized or moved: $moved, nets routed again: [dict size $rerouted]"
 
 # Detailed routing of what the repairs changed
 # The router keeps the routes of unchanged nets. The access points of moved and new
