@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second reading of the plan added
-cases R13 to R15, and the placed and routed trials added R16 and R17. The
+cases R13 to R15, the placed and routed trials added R16 and R17, and the
+testbench added R25. The
 plan of the energy floor revision was reviewed the same way against the
 requirements, the specification and the change, which added R18 to R24. Each
 row gives the failing case, its severity, the fix that
@@ -98,4 +99,9 @@ R23      Floor unknown at a scan capture. The compare's output is     minor     
 R24      The plan's verification named no four-state reset check,     minor     The four-state reset check, the hand-off views and the       ``make signoff`` on the ECO level
          hand-off views or board-side I/O timing for the ECO                    board-side I/O timing are built for the ECO database too.
          database.
+R25      Local time held, 480 records waiting, ``DRAIN_DELAY``        serious   None yet. The specification and the interface document       ``make -f flow/tests.mk walk-write-loss``
+         lowered, then six walk writes back to back. Clusters close             state the fault and the host's rule. A fix (the write        (fails on the current design); bench run
+         in every cycle, each granted write leaves the walk queue               taking the port ahead of the queue with the drain held, or   ``config`` with five writes
+         one fuller, the fourth waits 193 cycles, and packets 5 and             a decoder that counts a packet it cannot take) needs new
+         6 are lost uncounted. The plan said the queue never fills.             RTL and a new layout.
 =======  ===========================================================  ========  ===========================================================  ==============================================

@@ -98,7 +98,24 @@ data[15:0] when bit 48 is set.
 Packets take effect in the order received. A register write, table write or
 time sync takes effect at most 12 core cycles after the last bit of its
 packet. A register read samples the register at most 12 core cycles after the
-last bit and queues an answer.
+last bit and queues an answer. Walk table writes during a released backlog
+are the one exception, described below.
+
+Walk table writes during a backlog
+----------------------------------
+
+A walk table write waits while the walk queue is full, and the queue stays
+full only while clusters close in every core cycle. That requires records
+to reach the clusterer at one a cycle, far above the link rate, which
+happens only when a ``DRAIN_DELAY`` write releases records that have waited
+behind a longer delay. In the testbench's case, 480 records released this
+way kept the queue full, and the fourth of several back-to-back walk writes
+waited 193 core cycles. The decoder takes no packet while a write waits, so
+a packet that ends in that time is lost and not counted in ``BAD_PACKETS``.
+Six back-to-back writes lose the fifth and sixth packets. This is a fault of
+the current design. Until it is fixed, a host should not send table writes
+while a backlog is being released, that is, for 1,024 core cycles (7.7 us)
+after it lowers ``DRAIN_DELAY``.
 
 At most four answers wait for the uplink. A read that arrives while four are
 waiting is discarded and counted in ``READS_DROPPED``, so the decoder never

@@ -355,7 +355,14 @@ Walk correction
 at the primary's energy bits [11:4], registers the word at the macro pins, and
 subtracts it, sign-extended, from the primary's time. A walk-table write
 takes one cycle of the port, and the queue absorbs it. Writes arrive at most
-once per packet time (640 ns), so the queue never fills. The energy floor
+once per packet time (640 ns), and in normal traffic the queue drains between
+them, because records reach the clusterer at the link rate. The queue does
+fill when clusters close in every cycle for more than three packet times.
+That happens only when a lowered ``DRAIN_DELAY`` releases a held backlog of
+records at one a cycle. A write then waits for a cycle without a close, and
+the decoder waits with it, so a packet that arrives meanwhile is lost. This
+is a known fault of the design, described under Walk table writes in the
+interface document. The energy floor
 revision compares each cluster with a floor at the queue's entry (see Energy
 floor revision).
 
