@@ -15,7 +15,7 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 export TMPDIR ?= /tmp
 
 .PHONY: synth floorplan place cts global-route detail-route route finish clock-report timing early \
-  check-floorplan check-floorplan-fault reset-x scan-shift unit ci ci-function ci-flow eco-route signoff clean-flow
+  check-floorplan check-floorplan-fault reset-x scan-shift unit ci ci-function ci-flow eco-route eco-round signoff clean-flow
 
 include flow/gds.mk flow/handoff.mk
 -include eco/eco.mk
@@ -72,33 +72,44 @@ detail-route:
 route: global-route
 	$(MAKE) --no-print-directory detail-route RUN=$(RUN) THREADS=$(THREADS)
 
-# ECO repairs on the routed database, each step in a session of its own, then antenna
-# diodes, the detailed routes of the changed nets and the filler again
+# ECO repairs on the routed database in two rounds, each step in a session of its own,
+# then antenna diodes, the detailed routes of the changed nets and the filler again.
+# Each round starts from the extraction of its input, so the second one repairs what
+# the first one's detailed routes changed.
 ECO_OPENROAD = REPORTS_DIR=$(CURDIR)/$(REPORTS) $(OPENROAD)
 ECO_LOGS = $(WORK)/logs/ihp-sg13g2/seb/base
-ECO_SPEF_DIR = $(WORK)/eco_spef
 ECO_EXTRACTION = $(OPENROAD) flow/handoff/spef.tcl
 eco-route:
+	$(MAKE) --no-print-directory eco-round RUN=$(RUN) THREADS=$(THREADS) ECO_ROUND=1 \
+	  ECO_ROUND_IN=$(RESULTS)/5_3_fillcell.odb ECO_ROUND_OUT=$(RESULTS)/5_4_eco_1.odb
+	$(MAKE) --no-print-directory eco-round RUN=$(RUN) THREADS=$(THREADS) ECO_ROUND=2 \
+	  ECO_ROUND_IN=$(RESULTS)/5_4_eco_1.odb ECO_ROUND_OUT=$(RESULTS)/5_route.odb
+
+ECO_SPEF_DIR = $(WORK)/eco_spef_$(ECO_ROUND)
+ECO_STEPS = $(RESULTS)/5_4_eco_$(ECO_ROUND)
+ECO_ROUND_LOGS = $(ECO_LOGS)/5_4_eco_$(ECO_ROUND)
+eco-round:
 	mkdir -p $(ECO_SPEF_DIR)
-	HANDOFF_ODB=$(RESULTS)/5_3_fillcell.odb CORNER=slow_1p08V_125C RCX_RULES=$(HANDOFF_RCX_RULES) \
-	  HANDOFF_SPEF=$(ECO_SPEF_DIR)/slow.spef $(ECO_EXTRACTION) > $(ECO_LOGS)/5_4_eco_spef_slow.log
-	HANDOFF_ODB=$(RESULTS)/5_3_fillcell.odb CORNER=fast_1p32V_m40C RCX_RULES=$(HANDOFF_RCX_RULES) \
-	  HANDOFF_SPEF=$(ECO_SPEF_DIR)/fast.spef $(ECO_EXTRACTION) > $(ECO_LOGS)/5_4_eco_spef_fast.log
-	ECO_STEP=setup ECO_CORNERS=slow ECO_SDC=constraints/func.sdc ECO_IN=$(RESULTS)/5_3_fillcell.odb \
-	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(RESULTS)/5_4_eco_setup.odb $(ECO_OPENROAD) flow/eco/repair.tcl \
-	  > $(ECO_LOGS)/5_4_eco_setup.log
-	ECO_STEP=hold ECO_CORNERS="slow fast" ECO_SDC=$(RESULTS)/5_1_grt.sdc ECO_IN=$(RESULTS)/5_4_eco_setup.odb \
-	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(RESULTS)/5_4_eco_hold.odb $(ECO_OPENROAD) flow/eco/repair.tcl \
-	  > $(ECO_LOGS)/5_4_eco_hold.log
-	ECO_STEP=shift_hold ECO_CORNERS="slow fast" ECO_SDC=constraints/shift.sdc ECO_IN=$(RESULTS)/5_4_eco_hold.odb \
-	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(RESULTS)/5_4_eco_shift_hold.odb $(ECO_OPENROAD) flow/eco/repair.tcl \
-	  > $(ECO_LOGS)/5_4_eco_shift_hold.log
-	ECO_BASE=$(RESULTS)/5_3_fillcell.odb ECO_LOCATIONS=$(WORK)/eco_locations.txt $(OPENROAD) flow/eco/locations.tcl \
-	  > $(ECO_LOGS)/5_4_eco_locations.log
-	ECO_STEP=reroute ECO_CORNERS=slow ECO_SDC=constraints/func.sdc ECO_IN=$(RESULTS)/5_4_eco_shift_hold.odb \
-	  ECO_LOCATIONS=$(WORK)/eco_locations.txt ECO_OUT=$(RESULTS)/5_route.odb $(ECO_OPENROAD) flow/eco/reroute.tcl \
-	  > $(ECO_LOGS)/5_4_eco_reroute.log
-	grep -h -A4 "^ECO step" $(ECO_LOGS)/5_4_eco_*.log
+	HANDOFF_ODB=$(ECO_ROUND_IN) CORNER=slow_1p08V_125C RCX_RULES=$(HANDOFF_RCX_RULES) \
+	  HANDOFF_SPEF=$(ECO_SPEF_DIR)/slow.spef $(ECO_EXTRACTION) > $(ECO_ROUND_LOGS)_spef_slow.log
+	HANDOFF_ODB=$(ECO_ROUND_IN) CORNER=fast_1p32V_m40C RCX_RULES=$(HANDOFF_RCX_RULES) \
+	  HANDOFF_SPEF=$(ECO_SPEF_DIR)/fast.spef $(ECO_EXTRACTION) > $(ECO_ROUND_LOGS)_spef_fast.log
+	ECO_STEP=setup ECO_CORNERS=slow ECO_SDC=constraints/func.sdc ECO_IN=$(ECO_ROUND_IN) \
+	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(ECO_STEPS)_setup.odb $(ECO_OPENROAD) flow/eco/repair.tcl \
+	  > $(ECO_ROUND_LOGS)_setup.log
+	ECO_STEP=hold ECO_CORNERS="slow fast" ECO_SDC=$(RESULTS)/5_1_grt.sdc ECO_IN=$(ECO_STEPS)_setup.odb \
+	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(ECO_STEPS)_hold.odb $(ECO_OPENROAD) flow/eco/repair.tcl \
+	  > $(ECO_ROUND_LOGS)_hold.log
+	ECO_STEP=shift_hold ECO_CORNERS="slow fast" ECO_SDC=constraints/shift.sdc ECO_IN=$(ECO_STEPS)_hold.odb \
+	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(ECO_STEPS)_shift_hold.odb $(ECO_OPENROAD) flow/eco/repair.tcl \
+	  > $(ECO_ROUND_LOGS)_shift_hold.log
+	ECO_BASE=$(ECO_ROUND_IN) ECO_LOCATIONS=$(ECO_STEPS)_locations.txt $(OPENROAD) flow/eco/locations.tcl \
+	  > $(ECO_ROUND_LOGS)_locations.log
+	ECO_STEP=reroute ECO_CORNERS=slow ECO_SDC=constraints/func.sdc ECO_IN=$(ECO_STEPS)_shift_hold.odb \
+	  ECO_LOCATIONS=$(ECO_STEPS)_locations.txt ECO_OUT=$(ECO_ROUND_OUT) $(ECO_OPENROAD) flow/eco/reroute.tcl \
+	  > $(ECO_ROUND_LOGS)_reroute.log
+	grep -h -A4 "^ECO step" $(ECO_ROUND_LOGS)_*.log
+	grep -h "^ECO cells" $(ECO_ROUND_LOGS)_reroute.log
 
 # Final database, parasitics and the flow's GDS, then seal ring and fill
 finish:

@@ -1,19 +1,12 @@
-# Buffers at SRAM input pins whose net reaches other loads or whose driver lies away
+# Buffers at SRAM input pins whose driver lies away from the pin
 # An input net that reaches several macros or cells can't have its driver beside every
 # pin. On run f18 the drain address drove the read address pins of all four reorder
 # banks from one cell, at 0.709 ns of slew where the macros allow 0.595 ns. Each such
 # pin gets a buffer of its own in the rows in front of it.
-#
-# On run s1 each byte of the calibration pair's bit mask drove eight pins from one
-# placement buffer 50 um away, which later repair moved up to 360 um off (0.785 ns of
-# slew at u_cal_t A_BM[24]). Shared nets therefore get a buffer at every pin whatever
-# the distance. Single drivers get one beyond 40 um, because legalization in the
-# crowded rows in front of a macro moved one from 45.5 to 103.6 um (u_fifo_lo
-# A_DIN[1], run p1), past the floorplan check's 100 um.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr {40 * $dbu}]
+set reach [expr {60 * $dbu}]
 set offset [expr {24 * $dbu}]
 
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -36,8 +29,7 @@ foreach macro [$block getInsts] {
     set pin_box [$iterm getBBox]
     lassign [$driver_inst getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - [$pin_box xCenter]) + abs($driver_y - [$pin_box yCenter])}]
-    set shared [expr {[llength [$net getITerms]] > 2}]
-    if {$distance <= $reach && !$shared} continue
+    if {$distance <= $reach} continue
 
     # Buffer in front of the pin, outside the halo
     if {2 * [$pin_box yCenter] < [$macro_box yMin] + [$macro_box yMax]} {

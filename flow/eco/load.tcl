@@ -38,21 +38,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Parasitics of the global routes
-# The database keeps the global routes that the detailed routes follow, and the
-# resizer estimates on them, scaled to the sign-off extraction as at the global
-# routing stage.
-estimate_parasitics -global_routing
-
-# Extracted parasitics of the routed database
-# On run s1n the estimate passed hold at u_cal_e A_DIN by 0.07 ns, where the sign-off
-# extraction missed it by 0.114 ns, so the repair steps on the routed database read
-# the extraction of each corner over the estimate. Nets that a step adds keep the
-# estimate of their global routes.
+# Parasitics of the routed database
+# On run s1n the global-route estimate passed hold at u_cal_e A_DIN by 0.07 ns, where
+# the sign-off extraction missed it by 0.114 ns, so the repair steps on the routed
+# database read the extraction of each corner. Nets that a step changes are then
+# estimated from their placement. The global routes can't serve for those, because the
+# antenna diodes added after detailed routing have no global route, and repair_design
+# stopped on such a net (RSZ-0074). Without an extraction, as at the global routing
+# stage, the global routes' estimate serves, scaled to the sign-off extraction.
 if {[info exists ::env(ECO_SPEF_DIR)]} {
+  estimate_parasitics -placement
   foreach corner $corners {
     read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
   }
+} else {
+  estimate_parasitics -global_routing
 }
 
 puts "ECO step $::env(ECO_STEP), corners $corners, [file tail $::env(ECO_SDC)]"

@@ -22,8 +22,16 @@ switch $::env(ECO_STEP) {
     repair_timing -hold -hold_margin 0.05 -verbose
   }
   setup {
+    # Slew and load at the slow corner, the SRAM pins' limits included
+    # The placement estimate of a repaired net reads low against the extraction, so the
+    # repair keeps 20% off each limit. On run s1 the bit-mask inputs of u_cal_t reached
+    # 0.78 ns of their 0.595 ns.
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+
     # Setup at the slow corner alone, the uplink outputs included
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+    # The margin covers the detailed routes of the changed nets. On run s1y a repair to
+    # +0.052 ns read -0.465 ns after the reroute.
+    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
   }
   hold {
     # Hold at both corners, with the uplink outputs left to the single-corner steps as
