@@ -5,13 +5,6 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-# Masters before the step
-set block [ord::get_db_block]
-set base_master [dict create]
-foreach inst [$block getInsts] {
-  dict set base_master [$inst getName] [[$inst getMaster] getName]
-}
-
 global_route -start_incremental
 
 switch $::env(ECO_STEP) {
@@ -43,23 +36,11 @@ switch $::env(ECO_STEP) {
   }
 }
 
-# Legalization of new and resized cells alone
-# Cells that the step left as they were are locked, so that their routes stay valid
-# and the reroute below touches only the nets of the changed cells.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set name [$inst getName]
-  if {[dict exists $base_master $name] && [dict get $base_master $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "Cells locked for legalization: [llength $locked]"
+# Legalization
+# Neighbors stay free to make room. With every unchanged cell locked, run s1z's
+# legalization moved the 27 new and resized cells up to 212 um, and a setup repair
+# to +0.217 ns read -0.908 ns after the reroute.
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 global_route -end_incremental -allow_congestion
 global_connect

@@ -3,23 +3,9 @@
 source [file join [file dirname [info script]] load.tcl]
 
 # Antenna diodes on the detailed routes
-# Only the diodes are legalized. Every other cell is locked meanwhile, as in the
-# repair steps.
 global_route -start_incremental
-set placed {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed $inst
-  }
-}
 repair_antennas sg13g2_antennanp -iterations 1 -allow_congestion
-foreach inst $placed {
-  $inst setPlacementStatus LOCKED
-}
 detailed_placement
-foreach inst $placed {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 global_route -end_incremental -allow_congestion
 
