@@ -72,10 +72,11 @@ detail-route:
 route: global-route
 	$(MAKE) --no-print-directory detail-route RUN=$(RUN) THREADS=$(THREADS)
 
-# ECO repairs on the routed database in two rounds, each step in a session of its own,
+# ECO repairs on the routed database in three rounds, each step in a session of its own,
 # then antenna diodes, the detailed routes of the changed nets and the filler again.
-# Each round starts from the extraction of its input, so the second one repairs what
-# the first one's detailed routes changed.
+# Each round starts from the extraction of its input, so a round repairs what the one
+# before changed. Legalization in the crowded channel of the calibration pair moves a
+# few cells up to 200 um in each round (run s1w), which only the next extraction shows.
 ECO_OPENROAD = REPORTS_DIR=$(CURDIR)/$(REPORTS) $(OPENROAD)
 ECO_LOGS = $(WORK)/logs/ihp-sg13g2/seb/base
 ECO_EXTRACTION = $(OPENROAD) flow/handoff/spef.tcl
@@ -83,7 +84,9 @@ eco-route:
 	$(MAKE) --no-print-directory eco-round RUN=$(RUN) THREADS=$(THREADS) ECO_ROUND=1 \
 	  ECO_ROUND_IN=$(RESULTS)/5_3_fillcell.odb ECO_ROUND_OUT=$(RESULTS)/5_4_eco_1.odb
 	$(MAKE) --no-print-directory eco-round RUN=$(RUN) THREADS=$(THREADS) ECO_ROUND=2 \
-	  ECO_ROUND_IN=$(RESULTS)/5_4_eco_1.odb ECO_ROUND_OUT=$(RESULTS)/5_route.odb
+	  ECO_ROUND_IN=$(RESULTS)/5_4_eco_1.odb ECO_ROUND_OUT=$(RESULTS)/5_4_eco_2.odb
+	$(MAKE) --no-print-directory eco-round RUN=$(RUN) THREADS=$(THREADS) ECO_ROUND=3 \
+	  ECO_ROUND_IN=$(RESULTS)/5_4_eco_2.odb ECO_ROUND_OUT=$(RESULTS)/5_route.odb
 
 ECO_SPEF_DIR = $(WORK)/eco_spef_$(ECO_ROUND)
 ECO_STEPS = $(RESULTS)/5_4_eco_$(ECO_ROUND)
