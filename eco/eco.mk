@@ -48,25 +48,33 @@ eco-synth:
 	  WORK_HOME=$(CURDIR)/$(ECO_WORK) NUM_CORES=$(THREADS) synth
 
 # Changed registers, their cones, placement, clock leaves and repair on the base's
-# routed database, in one session with incremental global routing
+# routed database in one session: a global route of the new and changed nets, with the
+# neighbours' wires lent, then incremental routing of the repair
 ECO_SESSION = REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) $(OPENROAD)
 ECO_CLOCK_REACH ?= 150
+ECO_RIP_REACH ?= 15
+ECO_REGION_ENDS ?= u_core.u_walk_corr.*
 ECO_REGISTERS ?= eco/energy_floor_registers.txt
 eco-insert:
 	ECO_STEP=insert ECO_CORNERS="slow fast" ECO_SDC=$(RESULTS)/5_route.sdc ECO_IN=$(ECO_BASE_ODB) \
 	  ECO_BASE_SYNTH=$(RESULTS)/1_synth.odb ECO_SYNTH=$(ECO_RESULTS)/1_synth.odb \
-	  ECO_REGISTERS=$(ECO_REGISTERS) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) \
+	  ECO_REGISTERS=$(ECO_REGISTERS) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_RIP_REACH=$(ECO_RIP_REACH) \
+	  ECO_REGION_ENDS="$(ECO_REGION_ENDS)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(ROUTING_LAYER) \
 	  ECO_CELLS=$(ECO_RESULTS)/5_4_eco_insert_cells.txt ECO_OUT=$(ECO_RESULTS)/5_4_eco_insert.odb \
 	  $(ECO_SESSION) eco/insert.tcl > $(ECO_LOG_DIR)/5_4_eco_insert.log
-	grep -E "^(ECO|Old cone|Loads moved|Partial|core_clk|New flip|No core_clk|Held|Repair cells|Nets to|Listed|worst slack|tns|  (slow|fast|listed|changed, not|new, not))" \
+	grep -E "^(ECO|Old cone|Antenna diodes|Loads moved|Partial|core_clk|New flip|No core_clk|Held|Repair cells|Nets to|Listed|worst slack|tns|  (slow|fast|listed|changed, not|new, not|rebuilt|differs))" \
 	  $(ECO_LOG_DIR)/5_4_eco_insert.log
+	grep -A10 "Final congestion report" $(ECO_LOG_DIR)/5_4_eco_insert.log | tail -n 3
 
 # Antenna diodes, detailed routes of the changed nets and filler, by the base's
 # reroute step, then the list of added, removed and moved cells
 eco-reroute:
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	ECO_BASE=$(ECO_BASE_ODB) ECO_LOCATIONS=$(ECO_WORK)/eco_locations.txt $(OPENROAD) flow/eco/locations.tcl \
+	  > $(ECO_LOG_DIR)/5_5_eco_locations.log
 	ECO_STEP=reroute ECO_CORNERS=slow ECO_SDC=$(RESULTS)/5_route.sdc ECO_IN=$(ECO_RESULTS)/5_4_eco_insert.odb \
-	  ECO_OUT=$(ECO_RESULTS)/5_route.odb $(ECO_SESSION) flow/eco/reroute.tcl > $(ECO_LOG_DIR)/5_5_eco_route.log
+	  ECO_LOCATIONS=$(ECO_WORK)/eco_locations.txt ECO_OUT=$(ECO_RESULTS)/5_route.odb $(ECO_SESSION) flow/eco/reroute.tcl \
+	  > $(ECO_LOG_DIR)/5_5_eco_route.log
 	grep -E "^\[INFO DRT-0199\]|Number of violations|violat|ANT-|^Found" $(ECO_LOG_DIR)/5_5_eco_route.log | tail -n 8
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=$(ECO_RESULTS)/5_route.odb ECO_CELLS=$(ECO_RESULTS)/5_4_eco_insert_cells.txt \
 	  ECO_LIST=$(ECO_RESULTS)/eco_cells.txt ECO_EXCEPT=$(ECO_RESULTS)/eco_except.toml $(OPENROAD) eco/cells.tcl > $(ECO_LOG_DIR)/5_6_eco_cells.log

@@ -6,10 +6,6 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set list_file [open $::env(ECO_CELLS) w]
 
-# Incremental global routing
-# Every net that the edits below touch is routed again at the end of the session.
-global_route -start_incremental
-
 # Both synthesized netlists
 set base_db [odb::dbDatabase_create]
 odb::read_db $base_db $::env(ECO_BASE_SYNTH)
@@ -118,18 +114,22 @@ close $file
 # the pattern of its name. An input pin whose values differ has changed. One whose values
 # agree while its structure differs is taken as unchanged, since ABC maps logic that it
 # did not change in other ways from run to run, and is counted below.
-set ::mask [expr {2 ** 2048 - 1}]
-set ::net_values [dict create]
-set ::leaf_values [dict create]
+proc patterns {count} {
+  set ::pattern_words [expr {$count / 32}]
+  set ::mask [expr {2 ** $count - 1}]
+  set ::net_values [dict create]
+  set ::leaf_values [dict create]
+}
+patterns 2048
 expr {srand(1)}
 
 proc leaf_value {name} {
   if {![dict exists $::leaf_values $name]} {
-    set pattern 0
-    for {set word 0} {$word < 40} {incr word} {
-      set pattern [expr {($pattern << 53) | int(rand() * 2 ** 53)}]
+    set hex 0x
+    for {set word 0} {$word < $::pattern_words} {incr word} {
+      append hex [format %08x [expr {int(rand() * 2 ** 32)}]]
     }
-    dict set ::leaf_values $name [expr {$pattern & $::mask}]
+    dict set ::leaf_values $name [expr {$hex & $::mask}]
   }
   return [dict get $::leaf_values $name]
 }
@@ -405,8 +405,18 @@ proc base_net {eco_net} {
   if {![dict exists $::base_nets $id]} {
     return ""
   }
-  set net [dict get $::base_nets $id]
+  return [routed_base_net [dict get $::base_nets $id]]
+}
+
+# Net of the routed database for a net of the base netlist
+# The floorplan removes the buffers of synthesis, so a buffered net is taken at its
+# source. The driver must keep its function: the resizer changes only the drive strength.
+proc routed_base_net {net} {
   set driver [$net getFirstOutput]
+  while {$driver ne "NULL" && [is_buffer [[$driver getInst] getMaster]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [$net getFirstOutput]
+  }
   if {$driver eq "NULL"} {
     foreach bterm [$net getBTerms] {
       set routed [$::block findBTerm [$bterm getName]]
@@ -421,7 +431,7 @@ proc base_net {eco_net} {
     return ""
   }
   set function [regsub {_[0-9]+$} [[[$driver getInst] getMaster] getName] ""]
-  if {![string match $function* [[$inst getMaster] getName]]
+  if {![regexp "^${function}(_\\d+)?\$" [[$inst getMaster] getName]]
       && !([is_leaf [$inst getMaster]] && [is_leaf [[$driver getInst] getMaster]])} {
     return ""
   }
@@ -525,20 +535,394 @@ proc connect_input {iterm eco_net} {
   }
 }
 
+# Wide simulation of the changed cones
+# On 2,048 random patterns a register read at one address comes about twice, and on run
+# e18 five bits of answer_value came out equal in the simulation above. The cones of the
+# changed pins are simulated again on 65,536 patterns, where such a read comes about
+# fifty times, and the patches below are judged on these values.
+set start [clock seconds]
+patterns 65536
+expr {srand(2)}
+set ::leaf_names [dict create]
+foreach entry $changed_pins {
+  lassign $entry name pin
+  value [[[$base_block findInst $name] findITerm $pin] getNet]
+}
+set ::leaf_names $::aliases
+foreach entry $changed_pins {
+  lassign $entry name pin
+  value [[[$eco_block findInst [eco_inst_name $name]] findITerm $pin] getNet]
+}
+set ::leaf_names [dict create]
+puts "Changed cones simulated on 65,536 patterns in [expr {[clock seconds] - $start}] s"
+
+# Patches of changed pins
+# Yosys maps a changed read multiplexer with its terms grouped anew, so few of its nets
+# have a match in the base and a rebuild takes the whole multiplexer. A changed pin is
+# patched instead where one gate can join a net of its base cone, within three levels,
+# with a net of the ECO cone that depends on the new registers: the gate goes between
+# that base net and the pin, the base cells on that path are copied, and the ECO net is
+# built from the ECO netlist. Each patch is judged on the wide simulation, and the
+# routed database is simulated against the ECO netlist after all edits.
+set ::new_leaves [dict create]
+foreach name $new_registers {
+  dict set ::new_leaves $name 1
+}
+set ::new_dependent [dict create]
+set ::patch_gates {
+  {sg13g2_and2_1 A B {$vb & $vt}}
+  {sg13g2_nor2b_1 B_N A {$vb & ~$vt}}
+  {sg13g2_or2_1 A B {$vb | $vt}}
+  {sg13g2_nand2b_1 A_N B {$vb | ~$vt}}
+}
+set ::pair_gates {
+  {sg13g2_and3_1 A {B C} {$vb & $vt & $vu}}
+  {sg13g2_or3_1 A {B C} {$vb | $vt | $vu}}
+}
+
+proc source_net {net} {
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL" && [is_buffer [[$driver getInst] getMaster]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [$net getFirstOutput]
+  }
+  return $net
+}
+
+proc signal_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+proc new_dependent {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[dict exists $::new_dependent $net]} {
+    return [dict get $::new_dependent $net]
+  }
+  set result 0
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[is_leaf [$inst getMaster]]} {
+      set result [dict exists $::new_leaves [$inst getName]]
+    } else {
+      foreach iterm [signal_inputs $inst] {
+        if {[new_dependent [$iterm getNet]]} {
+          set result 1
+        }
+      }
+    }
+  }
+  dict set ::new_dependent $net $result
+  return $result
+}
+
+# Cells that building an ECO net takes
+proc cone_cells {net} {
+  if {$net eq "NULL" || [dict exists $::cost_seen $net]} return
+  dict set ::cost_seen $net 1
+  set net [source_net $net]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} return
+  set inst [$driver getInst]
+  if {[is_leaf [$inst getMaster]] || [dict exists $::copies $inst] || [base_net $net] ne ""} return
+  dict set ::cost_cells $inst 1
+  foreach iterm [signal_inputs $inst] {
+    cone_cells [$iterm getNet]
+  }
+}
+
+proc build_cost {net} {
+  set ::cost_seen [dict create]
+  set ::cost_cells [dict create]
+  cone_cells $net
+  return [dict size $::cost_cells]
+}
+
+proc collect_divisors {net} {
+  set net [source_net $net]
+  if {[dict exists $::divisor_nets $net] || ![new_dependent $net]} return
+  dict set ::divisor_nets $net 1
+  set inst [[$net getFirstOutput] getInst]
+  if {[is_leaf [$inst getMaster]]} return
+  foreach iterm [signal_inputs $inst] {
+    collect_divisors [$iterm getNet]
+  }
+}
+
+# Base nets within the given depth of a pin, nearest first
+proc base_cone {net depth} {
+  set net [source_net $net]
+  set ::cone_set [dict create $net 0]
+  set front [list $net]
+  for {set level 1} {$level <= $depth} {incr level} {
+    set next {}
+    foreach net $front {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [is_leaf [[$driver getInst] getMaster]]} continue
+      foreach iterm [signal_inputs [$driver getInst]] {
+        set input [source_net [$iterm getNet]]
+        if {![dict exists $::cone_set $input]} {
+          dict set ::cone_set $input $level
+          lappend next $input
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $::cone_set]
+}
+
+proc reaches {net} {
+  if {[dict exists $::reach $net]} {
+    return [dict get $::reach $net]
+  }
+  set result 0
+  set driver [$net getFirstOutput]
+  if {$net eq $::patch_b} {
+    set result 1
+  } elseif {$driver ne "NULL" && [is_buffer [[$driver getInst] getMaster]]} {
+    set result [reaches [[[$driver getInst] findITerm A] getNet]]
+  } elseif {$driver ne "NULL" && [dict exists $::cone_set $net] && ![is_leaf [[$driver getInst] getMaster]]} {
+    foreach iterm [signal_inputs [$driver getInst]] {
+      if {[reaches [$iterm getNet]]} {
+        set result 1
+      }
+    }
+  }
+  dict set ::reach $net $result
+  return $result
+}
+
+proc patched_value {net} {
+  if {[dict exists $::patched $net]} {
+    return [dict get $::patched $net]
+  }
+  if {![reaches $net]} {
+    return [value $net]
+  }
+  set driver [$net getFirstOutput]
+  set inst [$driver getInst]
+  if {[is_buffer [$inst getMaster]]} {
+    set result [patched_value [[$inst findITerm A] getNet]]
+  } else {
+    foreach iterm [signal_inputs $inst] {
+      set in([[$iterm getMTerm] getName]) [patched_value [$iterm getNet]]
+    }
+    set function [dict get $::functions [[$inst getMaster] getName] [[$driver getMTerm] getName]]
+    set result [expr {[expr $function] & $::mask}]
+  }
+  dict set ::patched $net $result
+  return $result
+}
+
+proc is_tie_net {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [is_tie [[$driver getInst] getMaster]]}]
+}
+
+# Base cells between the base net and the pin, and whether the routed database has
+# every net that their copies read
+proc patch_path {} {
+  set cells 0
+  foreach net [dict keys $::cone_set] {
+    if {$net eq $::patch_b || ![reaches $net]} continue
+    incr cells
+    foreach iterm [signal_inputs [[$net getFirstOutput] getInst]] {
+      set input [source_net [$iterm getNet]]
+      if {![reaches $input] && ![is_tie_net $input] && [routed_base_net $input] eq ""} {
+        return -1
+      }
+    }
+  }
+  return $cells
+}
+
+proc find_patch {base_pin_net eco_pin_net} {
+  set target [value $eco_pin_net]
+  set rebuild [build_cost $eco_pin_net]
+  set ::divisor_nets [dict create]
+  collect_divisors $eco_pin_net
+  set divisors {}
+  foreach net [dict keys $::divisor_nets] {
+    if {$net eq [source_net $eco_pin_net]} continue
+    set cost [build_cost $net]
+    if {$cost < $rebuild} {
+      lappend divisors [list $net $cost]
+    }
+  }
+  set divisors [lrange [lsort -integer -index 1 $divisors] 0 23]
+  set best ""
+  set best_cost $rebuild
+  foreach b [base_cone $base_pin_net 3] {
+    if {[is_tie_net $b] || [routed_base_net $b] eq ""} continue
+    set ::patch_b $b
+    set ::reach [dict create]
+    set path [patch_path]
+    if {$path < 0} continue
+    set vb [value $b]
+    foreach divisor $divisors {
+      lassign $divisor t cost
+      if {$path + $cost + 1 >= $best_cost} continue
+      set vt [value $t]
+      foreach gate $::patch_gates {
+        set ::patched [dict create $b [expr "([lindex $gate 3]) & \$::mask"]]
+        if {[patched_value $base_pin_net] == $target} {
+          set best [list $b [list $t] $gate]
+          set best_cost [expr {$path + $cost + 1}]
+          break
+        }
+      }
+    }
+    if {$best ne ""} continue
+
+    # Two ECO nets, where the revision adds two terms that synthesis put in two groups
+    set near [lrange $divisors 0 11]
+    foreach first $near {
+      lassign $first t cost
+      set vt [value $t]
+      foreach second $near {
+        lassign $second u second_cost
+        if {$u <= $t || $path + $cost + $second_cost + 1 >= $best_cost} continue
+        set vu [value $u]
+        foreach gate $::pair_gates {
+          set ::patched [dict create $b [expr "([lindex $gate 3]) & \$::mask"]]
+          if {[patched_value $base_pin_net] == $target} {
+            set best [list $b [list $t $u] $gate]
+            set best_cost [expr {$path + $cost + $second_cost + 1}]
+            break
+          }
+        }
+      }
+    }
+  }
+  return [list $best $best_cost $rebuild]
+}
+
+proc connect_routed {iterm kind net} {
+  if {[$iterm getNet] ne "NULL"} {
+    touch [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+  if {$kind eq "base"} {
+    lappend ::base_loads $iterm
+  }
+}
+
+proc new_output {inst pin} {
+  set net [odb::dbNet_create $::block [$inst getName]]
+  [$inst findITerm $pin] connect $net
+  touch $net
+  return $net
+}
+
+# Routed net of a base net outside the patch path; constants get a tie cell of their own
+proc patch_boundary {net} {
+  set net [source_net $net]
+  if {[is_tie_net $net]} {
+    set master [[ord::get_db] findMaster [[[[$net getFirstOutput] getInst] getMaster] getName]]
+    set tie [odb::dbInst_create $::block $master eco_tie_[llength $::created]]
+    lappend ::created $tie
+    foreach iterm [$tie getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        return [list new [new_output $tie [[$iterm getMTerm] getName]]]
+      }
+    }
+  }
+  return [list base [routed_base_net $net]]
+}
+
+proc patch_gate {} {
+  if {[dict exists $::patch_copies $::patch_key]} {
+    return [list new [dict get $::patch_copies $::patch_key]]
+  }
+  lassign $::patch_key b divisors gate
+  lassign $gate master_name b_pin divisor_pins
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] eco_patch_[incr ::patch_count]]
+  lappend ::created $inst
+  set output [new_output $inst [expr {[string match sg13g2_n* $master_name] ? "Y" : "X"}]]
+  dict set ::patch_copies $::patch_key $output
+  connect_routed [$inst findITerm $b_pin] {*}[patch_boundary $b]
+  foreach t $divisors t_pin $divisor_pins {
+    connect_routed [$inst findITerm $t_pin] {*}[routed_net $t]
+  }
+  return [list new $output]
+}
+
+proc patch_net {net} {
+  set net [source_net $net]
+  if {$net eq $::patch_b} {
+    return [patch_gate]
+  }
+  if {![reaches $net]} {
+    return [patch_boundary $net]
+  }
+  set driver [$net getFirstOutput]
+  set inst [$driver getInst]
+  set key "$::patch_key $inst"
+  if {[dict exists $::patch_copies $key]} {
+    return [list new [dict get $::patch_copies $key]]
+  }
+  set master [[ord::get_db] findMaster [[$inst getMaster] getName]]
+  set routed [$::block findInst [$inst getName]]
+  if {$routed ne "NULL" && [routed_base_net $net] ne ""} {
+    set master [$routed getMaster]
+  }
+  set copy [odb::dbInst_create $::block $master eco_patch_[incr ::patch_count]]
+  lappend ::created $copy
+  set output [new_output $copy [[$driver getMTerm] getName]]
+  dict set ::patch_copies $key $output
+  foreach iterm [signal_inputs $inst] {
+    connect_routed [$copy findITerm [[$iterm getMTerm] getName]] {*}[patch_net [$iterm getNet]]
+  }
+  return [list new $output]
+}
+
 # New registers first, then the changed pins of existing ends
 set old_nets {}
 foreach name $new_registers {
   copy_inst [$eco_block findInst $name]
 }
+set ::patch_copies [dict create]
+set ::patch_count 0
+set patched_pins 0
+set start [clock seconds]
 foreach entry $changed_pins {
   lassign $entry name pin
   if {[string match "port *" $name]} {
     utl::error FLW 965 "Changed output [lindex $name 1] is not supported."
   }
   set iterm [[$block findInst $name] findITerm $pin]
+  set base_pin_net [[[$base_block findInst $name] findITerm $pin] getNet]
+  set eco_pin_net [[[$eco_block findInst [eco_inst_name $name]] findITerm $pin] getNet]
   lappend old_nets [$iterm getNet]
-  connect_input $iterm [[[$eco_block findInst [eco_inst_name $name]] findITerm $pin] getNet]
+  set before [llength $::created]
+  lassign [find_patch $base_pin_net $eco_pin_net] patch cost rebuild
+  if {$patch eq ""} {
+    connect_input $iterm $eco_pin_net
+    puts "  rebuilt: $name/$pin, [expr {[llength $::created] - $before}] cells"
+    continue
+  }
+  lassign $patch b divisors gate
+  set ::patch_key $patch
+  set ::patch_b $b
+  base_cone $base_pin_net 3
+  set ::reach [dict create]
+  connect_routed $iterm {*}[patch_net $base_pin_net]
+  incr patched_pins
+  puts "  patched: $name/$pin, [$b getName] joined with [lmap t $divisors {$t getName}] by [lindex $gate 0],\
+    [expr {[llength $::created] - $before}] cells, a rebuild $rebuild"
 }
+puts "ECO pins patched: $patched_pins of [llength $changed_pins] in [expr {[clock seconds] - $start}] s"
 puts "ECO cells created: [llength $::created]"
 
 # Old cones
@@ -593,6 +977,65 @@ foreach net [dict keys $::touched_nets] {
 }
 puts "Old cone cells removed: $removed"
 
+# Antenna diode names without gaps
+# The global router names a new diode ANTENNA_ and one more than the number of diodes
+# in the block. Where a removed diode leaves a gap that name is taken, the diode is not
+# created, and repair_antennas crashes in setDiodeLoc (signal 11 on run e18's ECO, and
+# on run s1e's database with only ANTENNA_1 removed). The highest-numbered diodes take
+# the names of the removed ones; eco/cells.tcl reads the renames from the cell list.
+set diode_numbers {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_antenna* [[$inst getMaster] getName]]
+      && [regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+    lappend diode_numbers [list $number $inst]
+  }
+}
+set diode_numbers [lsort -integer -decreasing -index 0 $diode_numbers]
+set count [llength $diode_numbers]
+set taken [dict create]
+foreach entry $diode_numbers {
+  dict set taken [lindex $entry 0] 1
+}
+set renamed 0
+foreach entry $diode_numbers {
+  lassign $entry number inst
+  if {$number <= $count} break
+  for {set free 1} {[dict exists $taken $free]} {incr free} {}
+  dict set taken $free 1
+  puts $list_file "renamed ANTENNA_$free [[$inst getMaster] getName] from [$inst getName]"
+  $inst rename ANTENNA_$free
+  incr renamed
+}
+puts "Antenna diodes renamed into gaps: $renamed"
+
+# Changed and new ends of the routed database against the ECO netlist
+# Both are simulated on the wide patterns, the routed database with its own cells:
+# repair buffers, resized and copied cells and the patches.
+set start [clock seconds]
+set checked {}
+foreach entry $changed_pins {
+  lappend checked $entry
+}
+foreach name $new_registers {
+  lappend checked [list $name D]
+}
+set mismatches 0
+foreach entry $checked {
+  lassign $entry name pin
+  set ::leaf_names $::aliases
+  set eco_value [value [[[$eco_block findInst [eco_inst_name $name]] findITerm $pin] getNet]]
+  set ::leaf_names [dict create]
+  if {[value [[[$block findInst $name] findITerm $pin] getNet]] != $eco_value} {
+    puts "  differs from the ECO netlist: $name/$pin"
+    incr mismatches
+  }
+}
+if {$mismatches} {
+  utl::error FLW 967 "$mismatches changed or new ends of the routed database differ from the ECO netlist."
+}
+puts "ECO ends of the routed database equal to the ECO netlist on 65,536 patterns:\
+  [llength $checked] of [llength $checked], in [expr {[clock seconds] - $start}] s"
+
 # Seed positions
 # Each new cell starts at the mean position of the cells on its nets, placed ones
 # fixed, in repeated passes, which draws each cone between its leaves and its register.
@@ -603,6 +1046,93 @@ set core [$block getCoreArea]
 foreach inst $::created {
   dict set positions $inst [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 }
+
+# Cells of the reserved region
+# The new logic of the registers that ECO_REGION_ENDS names, the compare, and the new
+# registers that feed it go into the region under the partial blockage (specification,
+# Placement and clock). Their seeds stay inside it, 5 um from its edges. The gates that
+# change the input of an existing register stand beside that register and are left out:
+# the patch gates, and new cells that read those registers' own outputs. On run h1 the
+# rebuilt write pointer's last gate stood in the region and drove the register 600 um
+# away, and the resizer does not buffer a net with a held load.
+set region {}
+foreach blockage [$block getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density > 0 && $density < 100} {
+    set box [$blockage getBBox]
+    set margin [expr {5 * $units}]
+    set region [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+      [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+  }
+}
+set region_cells [dict create]
+if {[llength $region] && [info exists ::env(ECO_REGION_ENDS)]} {
+  set created_set [dict create]
+  foreach inst $::created {
+    dict set created_set $inst 1
+  }
+  set front {}
+  set end_outputs {}
+  foreach entry $changed_pins {
+    lassign $entry name pin
+    foreach pattern $::env(ECO_REGION_ENDS) {
+      if {[string match $pattern [string map {\\ ""} $name]]} {
+        set end [$block findInst $name]
+        lappend front [[$end findITerm $pin] getNet]
+        foreach iterm [$end getITerms] {
+          if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+            lappend end_outputs [$iterm getNet]
+          }
+        }
+      }
+    }
+  }
+
+  # New cells that read the ends' outputs
+  set beside [dict create]
+  while {[llength $end_outputs]} {
+    set next {}
+    foreach net $end_outputs {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![dict exists $created_set $inst]
+            || [dict exists $beside $inst] || [is_leaf [$inst getMaster]]} continue
+        dict set beside $inst 1
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set end_outputs $next
+  }
+  set seen [dict create]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen $net]} continue
+      dict set seen $net 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![dict exists $created_set [$driver getInst]]} continue
+      set inst [$driver getInst]
+      if {![string match eco_patch_* [$inst getName]] && ![dict exists $beside $inst]} {
+        dict set region_cells $inst 1
+      }
+      if {[is_leaf [$inst getMaster]]} continue
+      foreach iterm [signal_inputs $inst] {
+        lappend next [$iterm getNet]
+      }
+    }
+    set front $next
+  }
+  lassign $region x0 y0 x1 y1
+  foreach inst [dict keys $region_cells] {
+    dict set positions $inst [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  }
+  puts "ECO cells seeded in the reserved region: [dict size $region_cells]"
+}
+
 for {set pass 0} {$pass < 40} {incr pass} {
   foreach inst $::created {
     set x 0.0
@@ -635,7 +1165,14 @@ for {set pass 0} {$pass < 40} {incr pass} {
       }
     }
     if {$count} {
-      dict set positions $inst [list [expr {int($x / $count)}] [expr {int($y / $count)}]]
+      set x [expr {int($x / $count)}]
+      set y [expr {int($y / $count)}]
+      if {[dict exists $region_cells $inst]} {
+        lassign $region x0 y0 x1 y1
+        set x [expr {min(max($x, $x0), $x1)}]
+        set y [expr {min(max($y, $y0), $y1)}]
+      }
+      dict set positions $inst [list $x $y]
     }
   }
 }

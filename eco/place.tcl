@@ -104,15 +104,9 @@ foreach inst $::created {
   lassign [$inst getLocation] x y
   set best NULL
   set best_distance 0
-  set nearest NULL
-  set nearest_distance 0
   foreach net $leaves {
     lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$nearest eq "NULL" || $distance < $nearest_distance} {
-      set nearest $net
-      set nearest_distance $distance
-    }
     if {[sink_count $net] >= 8} continue
     if {$best eq "NULL" || $distance < $best_distance} {
       set best $net
@@ -129,10 +123,24 @@ foreach inst $::created {
   }
 
   # No leaf with room in reach
-  set leaf_driver [[$nearest getFirstOutput] getInst]
-  set parent [[$leaf_driver findITerm A] getNet]
-  if {[sink_count $parent] >= 8} {
-    utl::error FLW 966 "No core_clk leaf with room within reach of [$inst getName], and the nearest leaf's parent is full."
+  # The copy goes on the parent of the nearest leaf whose parent has room. On run s1e the
+  # copies for the floor drop counter filled the parent of the nearest leaf.
+  set by_distance {}
+  foreach net $leaves {
+    lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+    lappend by_distance [list $net [expr {abs($dx - $x) + abs($dy - $y)}]]
+  }
+  set parent NULL
+  foreach entry [lsort -integer -index 1 $by_distance] {
+    set leaf_driver [[[lindex $entry 0] getFirstOutput] getInst]
+    set candidate [[$leaf_driver findITerm A] getNet]
+    if {[sink_count $candidate] < 8} {
+      set parent $candidate
+      break
+    }
+  }
+  if {$parent eq "NULL"} {
+    utl::error FLW 966 "No core_clk leaf with room within reach of [$inst getName], and no leaf's parent has room."
   }
   set copy [odb::dbInst_create $block [$leaf_driver getMaster] eco_clkbuf_[llength $::created]]
   set output [odb::dbNet_create $block eco_clknet_[llength $::created]]
@@ -166,35 +174,6 @@ global_connect
 # (RSZ-3006) where it would buffer a net with a held load, and no net is held, since it
 # stops (ODB-0373) where it would connect to one. Flip-flops and macros on those nets
 # stay held, so that every scan flip-flop keeps its place and size.
-set held_insts {}
-set new [dict create]
-foreach inst $::created {
-  dict set new $inst 1
-}
-foreach net [dict keys $::touched_nets] {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![is_leaf [$inst getMaster]]} {
-      dict set new $inst 1
-    }
-  }
-}
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-foreach inst [$block getInsts] {
-  if {![dict exists $new $inst] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_insts $inst
-  }
-}
-puts "Held for repair: [llength $held_insts] cells"
-
-# Placement parasitics
-# repair_design stops with EST-0104 on the global-route parasitics while the incremental
-# routing is open, so the repair estimates from placement.
-estimate_parasitics -placement
 set changed_ends {}
 foreach entry $changed_pins {
   lassign $entry name pin
@@ -235,73 +214,165 @@ proc report_ends {title} {
     }
   }
 }
-report_ends "before repair"
 
 # repair_design is left out: it works on every net, and stops (RSZ-3006) at the first
 # base net with a slew miss and a held load. A repair that stops leaves what it did so
-# far, and the slack below is judged as it is.
-set_false_path -to $other_ends
-foreach step {setup hold} {
-  if {$step eq "setup"} {
-    set failed [catch {repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose} message]
-  } else {
-    set failed [catch {repair_timing -hold -hold_margin 0.05 -verbose} message]
+# far, and the slack below is judged as it is. Repair cells and resized cells join the
+# created list and are legalized like the ECO cells. Cells are told by name, since a
+# new cell can take the handle of one that repair removed.
+proc repair_eco {args} {
+  set new [dict create]
+  foreach inst $::created {
+    dict set new $inst 1
   }
-  if {$failed} {
-    puts "ECO repair of $step stopped: $message"
-  }
-}
-unset_path_exceptions -to $other_ends
-
-foreach inst $held_insts {
-  $inst setDoNotTouch 0
-}
-
-# Repair cells and resized cells into the created list, legalized like the ECO cells
-# Cells are told by name, since a new cell can take the handle of one that repair
-# removed.
-set created_names [dict create]
-foreach inst $::created {
-  dict set created_names [$inst getName] 1
-}
-set repair_cells 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    lappend ::created $inst
-    incr repair_cells
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        touch [$iterm getNet]
+  foreach net [dict keys $::touched_nets] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![is_leaf [$inst getMaster]]} {
+        dict set new $inst 1
       }
     }
-  } elseif {[[$inst getMaster] getName] ne [dict get $masters $name] && ![dict exists $created_names $name]} {
-    lappend ::created $inst
-    incr resized
+  }
+  set masters [dict create]
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set held_insts {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $new $inst] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_insts $inst
+    }
+  }
+  puts "Held for repair: [llength $held_insts] cells"
+
+  set_false_path -to $::other_ends
+  foreach step {setup hold} {
+    if {$step eq "setup"} {
+      set failed [catch {repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose {*}$args} message]
+    } else {
+      set failed [catch {repair_timing -hold -hold_margin 0.05 -verbose} message]
+    }
+    if {$failed} {
+      puts "ECO repair of $step stopped: $message"
+    }
+  }
+  unset_path_exceptions -to $::other_ends
+  foreach inst $held_insts {
+    $inst setDoNotTouch 0
+  }
+
+  set created_names [dict create]
+  foreach inst $::created {
+    dict set created_names [$inst getName] 1
+  }
+  set repair_cells 0
+  set resized 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      lappend ::created $inst
+      incr repair_cells
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          touch [$iterm getNet]
+        }
+      }
+    } elseif {[[$inst getMaster] getName] ne [dict get $masters $name] && ![dict exists $created_names $name]} {
+      lappend ::created $inst
+      incr resized
+    }
+  }
+  puts "Repair cells: $repair_cells, base cells resized: $resized"
+  lock_base
+  detailed_placement
+  unlock_base
+  check_placement -verbose
+  global_connect
+}
+
+# Placement parasitics
+# repair_design stops with EST-0104 on the global-route parasitics while the incremental
+# routing is open, so the first repair estimates from placement.
+estimate_parasitics -placement
+report_ends "before repair"
+repair_eco
+
+# Wires of the touched nets, and of their neighbours for the global route
+# The detailed router keeps every wire it finds, so each net whose pins changed loses
+# its old wire and is routed again. The global router takes the wires that stay as
+# blockages, and on runs e18 and h1 the north strip beside the register block then had
+# no room for the new nets: 788 gcells overflowed on h1 and 2-pin nets of 165 um took
+# 1.6 mm detours, up to 0.74 pF, for -27.7 ns. Nets with a pin within ECO_RIP_REACH of
+# a new cell lend their wires for the global route, which then places them with the
+# new nets, and take them back after it. Their wires stay as the base routed them: on
+# h1 the detailed router found no access point (DRT-1231) at six pins of such nets
+# when their wires were removed.
+set rip_reach [expr {$::env(ECO_RIP_REACH) * $units}]
+set boxes {}
+foreach inst $::created {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $rip_reach}] [expr {[$box yMin] - $rip_reach}] \
+    [expr {[$box xMax] + $rip_reach}] [expr {[$box yMax] + $rip_reach}]]
+}
+set neighbours [dict create]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {![dict exists $::touched_nets $net]} {
+        dict set neighbours $net 1
+      }
+    }
+    break
   }
 }
-puts "Repair cells: $repair_cells, base cells resized: $resized"
-lock_base
-detailed_placement
-unlock_base
-check_placement -verbose
-global_connect
-
-# Wires of the touched nets
-# The detailed router keeps every wire it finds, so each net whose pins changed loses
-# its old wire and is routed again.
 set rerouted 0
-foreach net [$block getNets] {
-  if {![dict exists $::touched_nets $net]} continue
+foreach net [dict keys $::touched_nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr rerouted
   }
 }
-puts "Nets to route again: [dict size $::touched_nets], $rerouted with old wires"
-global_route -end_incremental -allow_congestion
+set lent {}
+foreach net [dict keys $neighbours] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $wire detach
+    lappend lent [list $wire $net]
+  }
+}
+puts "Nets to route again: [dict size $::touched_nets], $rerouted with old wires;\
+  neighbours' wires lent for the global route: [llength $lent]"
+
+# Global routes with the base's layers
+# The router routes every net without a wire and keeps the others as blockages. Their
+# wires already take the room that the base's layer adjustments reserve, and with both
+# the ripped neighbours of run h1 took three times their base wire capacitance, 0.36 pF
+# for 0.10 pF, so the adjustments are left out here.
+source [file join $eco_dir .. flow global_route.tcl]
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer 0
+}
+global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+foreach entry $lent {
+  lassign $entry wire net
+  $wire attach $net
+}
+
+# Repair on the global routes
+estimate_parasitics -global_routing
+report_ends "on the global routes"
+# On run h1 this repair ran past 220 iterations at -1.40 ns and stalled in its buffer
+# removal for minutes, so it is bounded and skips the last-gasp phase.
+global_route -start_incremental
+repair_eco -max_iterations 200 -skip_last_gasp
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_repaired.rpt
 
 # Slack after the step, on the new global routes
 estimate_parasitics -global_routing
