@@ -100,7 +100,10 @@ eco-round:
 	ECO_STEP=setup ECO_CORNERS=slow ECO_SDC=constraints/func.sdc ECO_IN=$(ECO_ROUND_IN) \
 	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(ECO_STEPS)_setup.odb $(ECO_OPENROAD) flow/eco/repair.tcl \
 	  > $(ECO_ROUND_LOGS)_setup.log
-	ECO_STEP=hold ECO_CORNERS="slow fast" ECO_SDC=$(RESULTS)/5_1_grt.sdc ECO_IN=$(ECO_STEPS)_setup.odb \
+	ECO_STEP=skew ECO_CORNERS="slow fast" ECO_SDC=constraints/func.sdc ECO_IN=$(ECO_STEPS)_setup.odb \
+	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(ECO_STEPS)_skew.odb $(ECO_OPENROAD) flow/eco/repair.tcl \
+	  > $(ECO_ROUND_LOGS)_skew.log
+	ECO_STEP=hold ECO_CORNERS="slow fast" ECO_SDC=$(RESULTS)/5_1_grt.sdc ECO_IN=$(ECO_STEPS)_skew.odb \
 	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(ECO_STEPS)_hold.odb $(ECO_OPENROAD) flow/eco/repair.tcl \
 	  > $(ECO_ROUND_LOGS)_hold.log
 	ECO_STEP=shift_hold ECO_CORNERS="slow fast" ECO_SDC=constraints/shift.sdc ECO_IN=$(ECO_STEPS)_hold.odb \

@@ -26,6 +26,46 @@ switch $::env(ECO_STEP) {
     # +0.052 ns read -0.465 ns after the reroute.
     repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
   }
+  skew {
+    # Useful skew at the setup misses that sizing left
+    # Each failing endpoint register gets delay cells in front of its clock pin, one at
+    # a time, while its launch side keeps 0.1 ns of setup slack and its data input 0.05
+    # ns of hold slack at both corners. On run c2a the eviction flag missed by 0.749 ns
+    # with 5.2 ns to spare after it, because legalization in the calibration channel
+    # undid each round's sizing.
+    set uplink_outputs [get_ports {uplink_data[*] uplink_valid}]
+    set_false_path -to $uplink_outputs
+    # Endpoints by name first, since the paths don't outlive a netlist edit
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack] {
+      if {[get_property $path slack] >= 0} break
+      lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    set skewed 0
+    foreach endpoint $endpoints {
+      set data_pin [get_pins $endpoint]
+      set register [get_cells -of_objects $data_pin]
+      set clock_pin [get_pins -of_objects $register -filter "name == CLK"]
+      set output_pins [get_pins -of_objects $register -filter "direction == output"]
+      if {[llength $clock_pin] != 1 || [llength $output_pins] == 0} continue
+      for {set count 0} {$count < 4} {incr count} {
+        set setup [get_property $data_pin slack_max]
+        if {$setup >= 0.05} break
+        set launch [get_property [lindex $output_pins 0] slack_max]
+        set hold [get_property $data_pin slack_min]
+        if {$launch < -$setup + 0.1 || $hold < 0.3} break
+        set name [string map {. _ / _ \\ {} [ _ ] _ $ _} [get_full_name $register]]
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $clock_pin \
+          -buffer_name skew_${name}_$count -net_name skew_net_${name}_$count
+        incr skewed
+      }
+      puts [format "Skew %s: setup %.3f, launch %.3f, hold %.3f ns" [get_full_name $register] \
+        [get_property $data_pin slack_max] [get_property [lindex $output_pins 0] slack_max] \
+        [get_property $data_pin slack_min]]
+    }
+    puts "Delay cells at clock pins: $skewed"
+    unset_path_exceptions -to $uplink_outputs
+  }
   hold {
     # Hold at both corners, with the uplink outputs left to the single-corner steps as
     # at the clock tree
