@@ -37,6 +37,13 @@ g3b   3f1173c  global rt.  +0.053    0.000     +0.101     0         not run  not
 s1n   1b1e490  sign-off    -1.626    -3.57     -0.114     0         0        858,864     make signoff from a clean clone, finished without the ECO stage
 s1    1b1e490  sign-off    -0.185    -0.93     -0.125     0         0        not read    s1 with the ECO stage completed by hand (commit fc82189); 12 antenna nets
 s1e   1b1e490  sign-off    -0.301    -1.07     -0.126     0         0        not read    s1's ECO stage again with antenna rounds (commit 8e95541); antennas pass
+c1    3922d1d  clock tree  -2.672    -9.910    +0.101     not run   not run  not read    a buffer at every shared SRAM input pin; channel full, stopped
+s1y   3922d1d  ECO trial   -0.465    -0.759    +0.054     0         0        not read    s1's routed database, ECO on the extraction, unchanged cells locked
+s1z   857c5e2  ECO trial   -0.908    -1.604    not read   0         0        not read    as s1y with slew repair and 0.2 ns setup margin
+q3    857c5e2  clock tree  -0.422    -53.944   +0.100     not run   not run  not read    soft blockage over the calibration channel (working tree)
+c2    857c5e2  ECO stage   -0.749    -1.822    +0.050     0         0        not read    make signoff from a clean clone, ECO stage from 72e918f, stopped
+c2a   857c5e2  sign-off    -0.749    -1.822    +0.050     0         0        not read    c2's first ECO round, finished by hand
+c2b   790a030  ECO trial   -0.189    -0.189    -0.341     0         0        not read    c2a's routed database with the useful-skew step, before hold repair
 ====  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
 
 Runs f2 to f14 give slack after the clock tree (slow setup, fast hold, placement
@@ -67,6 +74,14 @@ their hold is the placement repair's own figure. Runs g3 and g3b give the
 clock report after the tree, and g3b's overflow is that of global routing.
 Runs s1n and s1 give the sign-off command's figures (record ``s1-clean-run``),
 s1 and s1e from its timing and layout groups alone.
+
+Runs c1 and q3 give the clock report after the tree (slow setup, fast hold).
+Runs s1y, s1z and c2b are ECO trials on another run's routed database, and
+give the slow setup on a fresh extraction of their output (s1y from the clock
+report, s1z from the next round's first step) and the hold of the clock
+report. Run c2's figures are those of its first ECO round, which run c2a
+finished and the sign-off command judged (record ``c2-clean-run``); the ECO
+trials are described in the record ``eco-stage-extraction``.
 
 Run p2 was p3 without the supply connection after repair. Its floorplan check
 found 11,074 open supply pins on the buffers that placement and repair had
