@@ -44,7 +44,15 @@ commit 72e918f (script ``make signoff`` runs after ``eco-route``).
 
 The command's verdict on run c2a (folder ``build/signoff/c2a``)::
 
-    SIGNOFF_VERDICT
+    SIGNOFF FAIL seb (not signed off): 28 passed; failed: electrical, record;
+    open: slack; not applicable: frozen, rebuilt, levels
+
+The electrical group failed only on its pending row, which had nothing left
+under it (``nothing fails under the pending row seb:electrical: remove the
+row``), and the record group on run s1n's recorded slacks. The row was
+removed, and ``signoff run --only slack --record`` on run c2a renewed the
+slacks in runs/signoff.csv. drc passed in 3,425 s, lvs 27 of 27 items, and
+the goals 3 of 3.
 
 ==============================  ==============================  ==============================
 Item                            run s1n                         run c2a

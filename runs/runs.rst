@@ -41,7 +41,7 @@ c1    3922d1d  clock tree  -2.672    -9.910    +0.101     not run   not run  not
 s1y   3922d1d  ECO trial   -0.465    -0.759    +0.054     0         0        not read    s1's routed database, ECO on the extraction, unchanged cells locked
 s1z   857c5e2  ECO trial   -0.908    -1.604    not read   0         0        not read    as s1y with slew repair and 0.2 ns setup margin
 q3    857c5e2  clock tree  -0.422    -53.944   +0.100     not run   not run  not read    soft blockage over the calibration channel (working tree)
-c2    857c5e2  ECO stage   -0.749    -1.822    +0.050     0         0        not read    make signoff from a clean clone, ECO stage from 72e918f, stopped
+c2    857c5e2  ECO stage   -0.749    -1.822    +0.050     0         0        not read    make signoff from a clean clone, ECO stage from 72e918f, left running
 c2a   857c5e2  sign-off    -0.749    -1.822    +0.050     0         0        not read    c2's first ECO round, finished by hand
 c2b   790a030  ECO trial   -0.189    -0.189    -0.341     0         0        not read    c2a's routed database with the useful-skew step, before hold repair
 ====  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================

@@ -9,9 +9,9 @@ two-bit downlink carries configuration packets in, and read answers travel
 back on the uplink. The chip is built flat in IHP SG13G2 with a 64-pad ring,
 nine SRAM macros and a 133 MHz core clock.
 
-![Routed chip, run s1n](runs/s1n-routed.png)
+![Routed chip, run c2a](runs/c2a-routed.png)
 
-The picture shows the final database of run s1n: the pad ring, the west
+The picture shows the final database of run c2a: the pad ring, the west
 column of six two-port macros with the link strips beside it, the
 calibration pair against the east edge, the walk table, and the empty
 keep-out at the northeast corner. The signal routing (magenta) is densest in
@@ -20,55 +20,57 @@ column.
 
 ## Status
 
-The chip is not signed off. The RTL of commit 1b1e490 synthesizes to 25,967
-standard cells of 561,063 um2 (without the 9,266 buffers that the floorplan
-step removes). The outline stays as frozen at RTL freeze, a core of
-1,542.24 x 1,542.24 um and a die of 2,268.00 x 2,268.00 um, and the new
-netlist fills the core to 53.2%. Since the freeze the register block's
-counters take their carries from registered flags, and the flow maps for
-delay, because run f17's worst paths were 30-gate ripples through the
-counters (runs/g1-g2-synthesis.rst).
+The chip is not signed off. The RTL of commit 1b1e490, which later commits
+leave unchanged, synthesizes to 25,967 standard cells of 561,063 um2 (without
+the 9,266 buffers that the floorplan step removes). The outline stays as
+frozen at RTL freeze, a core of 1,542.24 x 1,542.24 um and a die of
+2,268.00 x 2,268.00 um, and the netlist fills the core to 53.2%.
 
-Run s1 is `make signoff` from a clean clone of commit 1b1e490. It routed
-without overflow or violations and stopped in the ECO stage's detailed
-route (DRT-1231), whose fix is commit fc82189. Its routed database before the
-ECO stage was finished as run s1n, and the sign-off command and the
-project's own checks ran on it from commit 4cbb5d8, which has the same RTL
-and constraints (runs/s1-clean-run.rst). The command leaves two groups open,
-slack and electrical, and passes the others it judged, drc, lvs and the goals
-among them. Its faults group first failed on a new entry of its own
-configuration and passed alone after the fix (commit e3243de). The ECO stage,
-completed by hand afterwards with the reroute fix and antenna rounds (run
-s1e), takes setup to -0.301 ns over 7 endpoints with the antennas clean, and
-leaves the hold and slew misses as they are.
-The figures in the table are run s1n's unless the row says otherwise.
+Run c2 is `make signoff` from a clean clone of commit 857c5e2. Its placement,
+clock tree and routes repeat run s1's exactly. The scripted repairs on the
+routed database now work on the extraction of each corner and ran from commit
+72e918f, to which the clone was brought before that stage began. Their first
+round was copied to run c2a and finished by hand with the target's own
+commands, the sign-off command and the project's checks among them
+(runs/c2-clean-run.rst). So the table comes from one clean clone, but not
+from one uninterrupted `make signoff`.
+
+The command's verdict on run c2a is `SIGNOFF FAIL seb (not signed off): 28
+passed; failed: electrical, record; open: slack`. The electrical group failed
+only because its pending row was still listed with nothing left under it, so
+the row is gone. The record group failed on run s1n's recorded slacks, which
+`signoff run --only slack --record` on run c2a renewed in runs/signoff.csv.
+Setup at the slow corner is then the one open class.
+
+The figures in the table are run c2a's unless the row says otherwise.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, slow corner | 7.5 ns (133 MHz) | WNS -1.626 ns, TNS -3.57 ns, 8 endpoints, in the clusterer | `signoff`, run s1n |
-| Hold, every corner | no negative slack | -0.114 ns slow, -0.053 ns fast, at `u_cal_e` A_DIN from `packet_held` | `signoff`, run s1n |
-| Uplink output setup and hold | 6 ns and 2 ns at the board | met, smallest setup slack +0.217 ns on `uplink_data[1]` | `make port-timing`, run s1n |
-| Link and downlink inputs | 1.0 to 4.5 ns and 2 to 9 ns | met, smallest slack +0.124 ns (link hold, slow) | `make port-timing`, run s1n |
-| Shift mode | timed at 20 MHz | hold misses as in function mode at `u_cal_e` A_DIN; removal met | `signoff`, run s1n |
-| core_clk tree | 2.25 ns latest, 0.25 ns skew (specification) | 2.377 to 3.108 ns, 0.731 ns skew, slow corner | `make clock-report`, run s1n |
-| Hits lost, sustained workload | 0 | 0 | `signoff` bench, run s1n |
-| Sustained throughput | at least 12.8 Mhits/s | 12.8 Mhits/s | `signoff` bench, run s1n |
-| Mutants, coverage | as the command's bars | coverage passed; mutants 29 of 30 general and 15 of 20 control caught | `signoff`, run s1n; runs/bench-mutants-4.rst |
-| Gate-level simulation, equivalence | pass | passed | `signoff`, run s1n |
-| Static IR drop | 3% per rail | passed | `signoff`, run s1n |
-| Cells | about 30,000, ceiling 60,000 | 25,967 at synthesis (delay mapping) | run s1 |
-| Starting utilization | 54% over the whole core | 53.2% in the frozen outline | run s1 |
-| Keep-out, pads, macros, scan chains, SRAM pins | as planned | 17 of 18 floorplan checks pass; SRAM pins fail at 269.7 um of 100 | final database of run s1n |
-| Global routing overflow | none | 0 | run s1 |
-| Detailed routing violations | none | 0 in the fifth pass, routing group passed | run s1 |
-| Antennas | none | none | `signoff`, run s1n |
-| Slew, capacitance, fanout | Liberty's limits, fanout 8 | 6 slew pins over at the slow corner, at the calibration pair's A_BM; capacitance met | `signoff`, run s1n |
-| Clock pin slew | 150 ps at the typical corner | passed | `signoff`, run s1n |
-| DRC, density | kit rules, no waiver | passed; 848 Pad.fR markers where the kit's bond pad meets its I/O cell, noted and not counted by the command; density without marker | `signoff` and `make finish`, run s1n |
-| LVS | clean | passed, 27 of 27 items | `signoff`, run s1n |
-| Die area | at most 5,143,824 um2 (locked goal) | 2,268.00 x 2,268.00 um, goals passed | `signoff`, run s1n |
-| Scan shift of the final netlist | every chain flushes | all 12 checks pass, 2,278 flip-flops a chain | run s1n |
-| Four-state reset check | no unknown control output | 530 passed | commit 4cbb5d8 |
+| Core clock, slow corner | 7.5 ns (133 MHz) | WNS -0.749 ns, TNS -1.82 ns, 3 endpoints, the clusterer's eviction flag, `cluster_closed[3]` and `cal_time[13]` | `signoff`, run c2a |
+| Setup, typical and fast corners | no negative slack | +0.614 ns typical, +0.830 ns fast | `signoff`, run c2a |
+| Hold, every corner, both modes | no negative slack | met, smallest +0.050 ns (fast), +0.128 ns (slow) | `signoff`, run c2a |
+| Uplink output setup and hold | 6 ns and 2 ns at the board | met, smallest setup slack +0.192 ns on `uplink_data[1]`, hold +4.495 ns (slow) | `make port-timing`, run c2a |
+| Link and downlink inputs | 1.0 to 4.5 ns and 2 to 9 ns | met, smallest slack +0.128 ns (link hold, slow) | `make port-timing`, run c2a |
+| Shift mode | timed at 20 MHz | met, setup +9.632 ns, hold +0.050 ns | `signoff`, run c2a |
+| core_clk tree | 2.25 ns latest, 0.25 ns skew (specification) | 2.383 to 3.106 ns, 0.723 ns skew, slow corner | `make clock-report`, run c2a |
+| Hits lost, sustained workload | 0 | 0 | `signoff` bench, run c2a |
+| Sustained throughput | at least 12.8 Mhits/s | 12.8 Mhits/s | `signoff` bench, run c2a |
+| Mutants, coverage | as the command's bars | passed; 29 of 30 general and 15 of 20 control mutants caught | `signoff`, run c2a; runs/bench-mutants-4.rst |
+| Gate-level simulation, equivalence | pass | passed | `signoff`, run c2a |
+| Static IR drop | 3% per rail | passed | `signoff`, run c2a |
+| Cells | about 30,000, ceiling 60,000 | 25,967 at synthesis (delay mapping) | run c2 |
+| Starting utilization | 54% over the whole core | 53.2% in the frozen outline | run c2 |
+| Keep-out, pads, macros, scan chains, SRAM pins | as planned | 17 of 18 floorplan checks pass; SRAM pins fail at 192.4 um of 100 | final database of run c2a |
+| Global routing overflow | none | 0 | run c2 |
+| Detailed routing violations | none | 0, routing group passed | `signoff`, run c2a |
+| Antennas | none | none | `signoff`, run c2a |
+| Slew, capacitance, fanout | Liberty's limits, fanout 8 | met | `signoff`, run c2a |
+| Clock pin slew | 150 ps at the typical corner | passed | `signoff`, run c2a |
+| DRC, density | kit rules, no waiver | passed; 848 Pad.fR markers where the kit's bond pad meets its I/O cell, noted and not counted by the command; density passed (Activ 39.63%) | `signoff` and `make finish`, run c2a |
+| LVS | clean | passed, 27 of 27 items | `signoff`, run c2a |
+| Die area | at most 5,143,824 um2 (locked goal) | 2,268.00 x 2,268.00 um, goals passed | `signoff`, run c2a |
+| Scan shift of the final netlist | every chain flushes | all checks pass, 2,278 flip-flops a chain | run c2a |
+| Four-state reset check | no unknown control output | passed | run c2a |
 
 The open items with their figures stand in signoff/pending.
 
@@ -87,7 +89,7 @@ counts as signed off.
 | `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, the clusterer unit test and the four-state reset check, beside the flow through placement, the floorplan check and its broken-database test, the scan shift simulation, and `signoff --early` on the placed database |
 | `make place RUN=NAME THREADS=8` | synthesis, outline, floorplan, power grid, scan stitching, placement and setup repair into `build/flow/NAME` |
 | `make cts`, `make global-route`, `make route`, `make finish` with `RUN=NAME` | clock tree and global routing, each followed by shift-mode hold repair, then detailed routing with antenna repair and filler, then the final database, the flow's GDS, seal ring, fill and the kit's density rules |
-| `make eco-route RUN=NAME` | the scripted repairs on the routed database (setup, hold, shift-mode hold), antenna diodes, detailed routes of the nets on new and moved cells and the filler again, into `5_route.odb` |
+| `make eco-route RUN=NAME` | the scripted repairs on the routed database in three rounds, each on a fresh extraction (slew and setup, useful skew, hold, shift-mode hold), then antenna diodes, detailed routes of the nets on new, resized and moved cells and the filler again, into `5_route.odb` |
 | `make signoff RUN=NAME THREADS=8` | everything from a clean checkout to the sealed GDS, the scripted repairs on the routed database included, then the `signoff` command, the scan shift simulation of the final netlist, the four-state reset check, skew and insertion delay per clock and corner, the floorplan check, the pad list by edge, the hand-off views, the board-side port timing, and the energy floor ECO with its own sign-off |
 | `make handoff RUN=NAME` | the hand-off views of the final database: sealed GDS, LEF, netlist with and without supply pins, SPEF and a Liberty model at each corner, SDC of each mode |
 | `make port-timing RUN=NAME` | the worst setup and hold slack of each board interface per mode and corner |
@@ -121,24 +123,29 @@ each run that decided something.
 
 ## Open items
 
-Run s1n leaves two groups of the command open, whose figures stand in
-signoff/pending. Setup misses by 1.626 ns on two clusterer paths whose
-single-strength gates drive long routed wires. The scripted repairs on the
-routed database close those (run s1e) and leave -0.301 ns on a calibration
-path and six bits of the reorder's sync target, which the repair's estimate
-saw as met. Hold misses by up to 0.126 ns at the calibration table's data
-inputs, which the estimate also sees as met. Six to eleven slew misses and the
-floorplan check's SRAM pin distance remain at the calibration pair's bit-mask
-inputs, where the placement repair's buffer tree stands up to 270 um from the
-pins. The core_clk tree misses its own budget (runs/ct-clock-trees.rst).
+Run c2a leaves one group of the command open, slack, whose figure stands in
+signoff/pending. The scripted repairs on the routed database now read the
+extraction, which closed hold at every corner and the slew at the
+calibration pair's bit-mask inputs. Setup still misses by 0.749 ns on the
+clusterer's eviction flag. Its gates stand in the full channel between the
+calibration macros, and each repair round's legalization moves a resized
+gate 200 um out of it (runs/eco-stage-extraction.rst). A useful-skew step
+that delays the clock of such registers (commit 790a030) took the same
+database to -0.189 ns in a trial (run c2b) and is not yet part of a complete
+run. The floorplan check still finds the calibration bit-mask driver 160 to
+192 um from its pins. The core_clk tree misses its own budget
+(runs/ct-clock-trees.rst).
 
 The bench found a design fault: walk-table writes that meet a full walk queue
 wait up to 193 core cycles, and a sixth packet sent meanwhile is lost
-(runs/bench-mutants-4.rst). The case stays in as
-`make -f flow/tests.mk walk-write-loss`, which fails.
+(runs/bench-mutants-4.rst). The specification and the interface document
+state the fault and the host's rule (design review R25), and the case stays
+in as `make -f flow/tests.mk walk-write-loss`, which fails.
 
 The energy floor revision has its plan, review, RTL and test patches in eco/
-(the bench passes with both patches), and its ECO scripts ran on run f18's
-database only as far as global routing, which ended congested, with the
-antenna repair crashing after it. The ECO level is not signed off, and the
-hand-off views exist for the base only.
+(the bench passes with both patches). On run s1e's database (trial h1) its
+insert step now creates 423 cells and removes 116, patching the changed
+read-multiplexer pins, and global routing ends without overflow. Its
+detailed reroute stops with DRT-1231 (a pin without access point), and the
+new registers' paths read -1.75 ns on the global-route estimate. The ECO
+level is not signed off, and the hand-off views exist for the base only.
