@@ -73,7 +73,10 @@ uplink and latency figures ``make port-timing`` (with the command's SPEF) and
 ``make clock-report``. The scan shift simulation of the final netlist passes
 12 of 12 checks, the four-state reset check 530 of 530, and the pad list
 matches the planned ring. The kit's density rules pass after ``make finish``
-(Activ 39.63%, Metal1 40.72%).
+(Activ 39.63%, Metal1 40.72%). ``make handoff RUN=c2a`` wrote all twelve
+hand-off views (sealed GDS, LEF, both netlists, SPEF and Liberty at three
+corners, SDC of both modes), and the floorplan check fails only on the SRAM
+pin distance.
 
 Cause of the remaining setup miss
 ---------------------------------
