@@ -907,11 +907,13 @@ clearing it.
 Placement and clock
 ~~~~~~~~~~~~~~~~~~~
 
-The compare and the floor register go into the reserved region of 15,000 um2
-between ``u_walk`` and the mouth of the FIFO channel (see Floorplan). The
-floor register thus stands beside the compare, whose path holds
-the most logic, and the write and read paths, which hold little, carry the
-distance to the north strip. The drop flag, the counter and the revision's
+The floor register goes into the reserved region of 15,000 um2 between
+``u_walk`` and the mouth of the FIFO channel (see Floorplan). The compare
+stands beside the walk-correction queue's pointer and count and the
+clusterer's close outputs, which it reads and drives, and the floor
+register's path to it, which holds no logic, carries the distance. On the
+routed base those registers lie about 650 um south of the region, and a
+compare in the region ran that distance there and back. The drop flag, the counter and the revision's
 read term go beside the register block in the north strip, next to the read
 multiplexer and the other counters. The gates that change the input of an
 existing register stand beside that register. The ECO removes the region's

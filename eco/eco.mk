@@ -48,17 +48,16 @@ eco-synth:
 	  WORK_HOME=$(CURDIR)/$(ECO_WORK) NUM_CORES=$(THREADS) synth
 
 # Changed registers, their cones, placement, clock leaves and repair on the base's
-# routed database in one session: a global route of the new and changed nets, with the
-# neighbours' wires lent, then incremental routing of the repair
+# routed database in one session: incremental global routes of the new and changed
+# nets and of the repair
 ECO_SESSION = REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) $(OPENROAD)
 ECO_CLOCK_REACH ?= 150
-ECO_RIP_REACH ?= 15
 ECO_REGION_ENDS ?= u_core.u_walk_corr.*
 ECO_REGISTERS ?= eco/energy_floor_registers.txt
 eco-insert:
 	ECO_STEP=insert ECO_CORNERS="slow fast" ECO_SDC=$(RESULTS)/5_route.sdc ECO_IN=$(ECO_BASE_ODB) \
 	  ECO_BASE_SYNTH=$(RESULTS)/1_synth.odb ECO_SYNTH=$(ECO_RESULTS)/1_synth.odb \
-	  ECO_REGISTERS=$(ECO_REGISTERS) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_RIP_REACH=$(ECO_RIP_REACH) \
+	  ECO_REGISTERS=$(ECO_REGISTERS) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) \
 	  ECO_REGION_ENDS="$(ECO_REGION_ENDS)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(ROUTING_LAYER) \
 	  ECO_CELLS=$(ECO_RESULTS)/5_4_eco_insert_cells.txt ECO_OUT=$(ECO_RESULTS)/5_4_eco_insert.odb \
 	  $(ECO_SESSION) eco/insert.tcl > $(ECO_LOG_DIR)/5_4_eco_insert.log

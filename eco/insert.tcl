@@ -849,6 +849,7 @@ proc patch_gate {} {
   lassign $gate master_name b_pin divisor_pins
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] eco_patch_[incr ::patch_count]]
   lappend ::created $inst
+  dict set ::patch_gate_cells $inst 1
   set output [new_output $inst [expr {[string match sg13g2_n* $master_name] ? "Y" : "X"}]]
   dict set ::patch_copies $::patch_key $output
   connect_routed [$inst findITerm $b_pin] {*}[patch_boundary $b]
@@ -879,6 +880,9 @@ proc patch_net {net} {
   }
   set copy [odb::dbInst_create $::block $master eco_patch_[incr ::patch_count]]
   lappend ::created $copy
+  if {$routed ne "NULL"} {
+    dict set ::copy_seats $copy [$routed getLocation]
+  }
   set output [new_output $copy [[$driver getMTerm] getName]]
   dict set ::patch_copies $key $output
   foreach iterm [signal_inputs $inst] {
@@ -893,6 +897,8 @@ foreach name $new_registers {
   copy_inst [$eco_block findInst $name]
 }
 set ::patch_copies [dict create]
+set ::copy_seats [dict create]
+set ::patch_gate_cells [dict create]
 set ::patch_count 0
 set patched_pins 0
 set start [clock seconds]
@@ -1037,22 +1043,33 @@ puts "ECO ends of the routed database equal to the ECO netlist on 65,536 pattern
   [llength $checked] of [llength $checked], in [expr {[clock seconds] - $start}] s"
 
 # Seed positions
-# Each new cell starts at the mean position of the cells on its nets, placed ones
+# Each new cell starts at the mean position of the cells it connects to, placed ones
 # fixed, in repeated passes, which draws each cone between its leaves and its register.
-# On a net of more than 10 pins only the driver counts, so that a wide base net does not
-# pull the cell to the middle of its loads.
+# An output net of more than 10 pins is left out, so that a wide net does not pull its
+# driver to the middle of its loads. A copy of a base cell on a patch path stands
+# where that cell stood, since the old cone's removal frees its place, and a patch gate
+# stands between the drivers of its inputs, so that it drives the path to the register
+# as the base's buffer there did. On the ECO of run c2a a patch gate drawn toward its
+# load left a NAND4 of the read multiplexer driving 0.058 pF, for 0.9 ns.
 set positions [dict create]
 set core [$block getCoreArea]
 foreach inst $::created {
   dict set positions $inst [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 }
+dict for {inst seat} $::copy_seats {
+  dict set positions $inst $seat
+}
 
-# Cells of the reserved region
-# The new logic of the registers that ECO_REGION_ENDS names, the compare, and the new
-# registers that feed it go into the region under the partial blockage (specification,
-# Placement and clock). Their seeds stay inside it, 5 um from its edges. The gates that
-# change the input of an existing register stand beside that register and are left out:
-# the patch gates, and new cells that read those registers' own outputs. On run h1 the
+# Cells of the reserved region and of the compare
+# The new registers in the input logic of the ends that ECO_REGION_ENDS names, the floor
+# register, go into the region under the partial blockage (specification, Placement and
+# clock), their seeds 5 um inside its edges. The gates between them and the ends, the
+# compare, stand beside the ends, their seeds within 20 um of the ends' box. On the ECO
+# of run c2a the queue's pointer and count and the clusterer's close outputs that the
+# compare reads lie 650 um south of the region, and a compare seeded in the region
+# spread 250 um across it: its path ran 650 um there and back, and missed setup by
+# 0.46 ns on the global routes. The patch gates and the new cells that read the ends'
+# own outputs keep seeds of their own beside the registers they change: on run h1 the
 # rebuilt write pointer's last gate stood in the region and drove the register 600 um
 # away, and the resizer does not buffer a net with a held load.
 set region {}
@@ -1066,6 +1083,7 @@ foreach blockage [$block getBlockages] {
   }
 }
 set region_cells [dict create]
+set compare_cells [dict create]
 if {[llength $region] && [info exists ::env(ECO_REGION_ENDS)]} {
   set created_set [dict create]
   foreach inst $::created {
@@ -1073,12 +1091,14 @@ if {[llength $region] && [info exists ::env(ECO_REGION_ENDS)]} {
   }
   set front {}
   set end_outputs {}
+  set end_boxes {}
   foreach entry $changed_pins {
     lassign $entry name pin
     foreach pattern $::env(ECO_REGION_ENDS) {
       if {[string match $pattern [string map {\\ ""} $name]]} {
         set end [$block findInst $name]
         lappend front [[$end findITerm $pin] getNet]
+        lappend end_boxes [$end getBBox]
         foreach iterm [$end getITerms] {
           if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
             lappend end_outputs [$iterm getNet]
@@ -1116,8 +1136,11 @@ if {[llength $region] && [info exists ::env(ECO_REGION_ENDS)]} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || ![dict exists $created_set [$driver getInst]]} continue
       set inst [$driver getInst]
-      if {![string match eco_patch_* [$inst getName]] && ![dict exists $beside $inst]} {
+      set own_seed [expr {[string match eco_patch_* [$inst getName]] || [dict exists $beside $inst]}]
+      if {!$own_seed && [is_leaf [$inst getMaster]]} {
         dict set region_cells $inst 1
+      } elseif {!$own_seed} {
+        dict set compare_cells $inst 1
       }
       if {[is_leaf [$inst getMaster]]} continue
       foreach iterm [signal_inputs $inst] {
@@ -1130,54 +1153,87 @@ if {[llength $region] && [info exists ::env(ECO_REGION_ENDS)]} {
   foreach inst [dict keys $region_cells] {
     dict set positions $inst [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
   }
-  puts "ECO cells seeded in the reserved region: [dict size $region_cells]"
-}
 
-for {set pass 0} {$pass < 40} {incr pass} {
-  foreach inst $::created {
-    set x 0.0
-    set y 0.0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      set others [$net getITerms]
-      if {[llength $others] > 10} {
-        set drivers {}
-        foreach other $others {
-          if {[$other getIoType] eq "OUTPUT"} {
-            lappend drivers $other
-          }
-        }
-        set others $drivers
-      }
-      foreach other $others {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst} continue
-        if {[dict exists $positions $neighbour]} {
-          lassign [dict get $positions $neighbour] nx ny
-        } else {
-          lassign [$neighbour getLocation] nx ny
-        }
-        set x [expr {$x + $nx}]
-        set y [expr {$y + $ny}]
-        incr count
-      }
-    }
-    if {$count} {
-      set x [expr {int($x / $count)}]
-      set y [expr {int($y / $count)}]
-      if {[dict exists $region_cells $inst]} {
-        lassign $region x0 y0 x1 y1
-        set x [expr {min(max($x, $x0), $x1)}]
-        set y [expr {min(max($y, $y0), $y1)}]
-      }
-      dict set positions $inst [list $x $y]
+  # Box of the ends, 20 um wider on each side
+  if {[llength $end_boxes]} {
+    set reach [expr {20 * $units}]
+    set end_box [list [expr {[tcl::mathfunc::min {*}[lmap box $end_boxes {$box xMin}]] - $reach}] \
+      [expr {[tcl::mathfunc::min {*}[lmap box $end_boxes {$box yMin}]] - $reach}] \
+      [expr {[tcl::mathfunc::max {*}[lmap box $end_boxes {$box xMax}]] + $reach}] \
+      [expr {[tcl::mathfunc::max {*}[lmap box $end_boxes {$box yMax}]] + $reach}]]
+    lassign $end_box x0 y0 x1 y1
+    foreach inst [dict keys $compare_cells] {
+      dict set positions $inst [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
     }
   }
+  puts "ECO cells seeded in the reserved region: [dict size $region_cells], beside the region's ends:\
+    [dict size $compare_cells]"
 }
-dict for {inst position} $positions {
-  $inst setLocation {*}$position
+
+# Seeds in 40 passes
+# A cell is drawn by the drivers of its inputs and the loads of its outputs, not by the
+# other loads of its input nets. On the ECO of run c2a the floor register's read gate,
+# drawn by the compare's loads on the same net, stood 370 um south of the gate of the
+# read multiplexer that it feeds, and the path to answer_value ran there and back. The
+# cells in fixed keep their positions.
+proc seed {fixed} {
+  upvar #0 positions positions region_cells region_cells compare_cells compare_cells
+  for {set pass 0} {$pass < 40} {incr pass} {
+    foreach inst $::created {
+      if {[dict exists $fixed $inst]} continue
+      set x 0.0
+      set y 0.0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set output [expr {[$iterm getIoType] eq "OUTPUT"}]
+        if {$output && [dict exists $::patch_gate_cells $inst]} continue
+        set others {}
+        foreach other [$net getITerms] {
+          if {$output || [$other getIoType] eq "OUTPUT"} {
+            lappend others $other
+          }
+        }
+        if {$output && [llength $others] > 10} continue
+        foreach other $others {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} continue
+          if {[dict exists $positions $neighbour]} {
+            lassign [dict get $positions $neighbour] nx ny
+          } else {
+            lassign [$neighbour getLocation] nx ny
+          }
+          set x [expr {$x + $nx}]
+          set y [expr {$y + $ny}]
+          incr count
+        }
+      }
+      if {$count} {
+        set x [expr {int($x / $count)}]
+        set y [expr {int($y / $count)}]
+        if {[dict exists $region_cells $inst]} {
+          lassign $::region x0 y0 x1 y1
+          set x [expr {min(max($x, $x0), $x1)}]
+          set y [expr {min(max($y, $y0), $y1)}]
+        } elseif {[dict exists $compare_cells $inst]} {
+          lassign $::end_box x0 y0 x1 y1
+          set x [expr {min(max($x, $x0), $x1)}]
+          set y [expr {min(max($y, $y0), $y1)}]
+        }
+        dict set positions $inst [list $x $y]
+      }
+    }
+  }
+  dict for {inst position} $positions {
+    if {[dict exists $fixed $inst]} continue
+    $inst setLocation {*}$position
+    $inst setPlacementStatus PLACED
+  }
+}
+seed $::copy_seats
+dict for {inst seat} $::copy_seats {
+  $inst setLocation {*}$seat
   $inst setPlacementStatus PLACED
 }
 

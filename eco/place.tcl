@@ -13,12 +13,14 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# Legalization with every base cell locked
-proc lock_base {} {
+# Legalization with every base cell locked, and the new cells in held
+proc lock_base {{held {}}} {
   set ::locked {}
   set new [dict create]
   foreach inst $::created {
-    dict set new $inst 1
+    if {![dict exists $held $inst]} {
+      dict set new $inst 1
+    }
   }
   foreach inst [$::block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new $inst]} {
@@ -34,22 +36,49 @@ proc unlock_base {} {
   }
 }
 
-set seeds [dict create]
-foreach inst $::created {
-  dict set seeds $inst [$inst getLocation]
+# The five largest moves are named, with their seeds, since a long move undoes the
+# timing that the seed or the repair gave.
+proc legalize {title {held {}}} {
+  set seeds [dict create]
+  foreach inst $::created {
+    dict set seeds $inst [$inst getLocation]
+  }
+  lock_base $held
+  detailed_placement
+  unlock_base
+  check_placement -verbose
+  set moves {}
+  dict for {inst seed} $seeds {
+    lassign $seed x0 y0
+    lassign [$inst getLocation] x y
+    lappend moves [list [expr {(abs($x - $x0) + abs($y - $y0)) / double($::units)}] $inst $x0 $y0 $x $y]
+  }
+  set moves [lsort -real -decreasing -index 0 $moves]
+  puts [format "ECO cells legalized %s, largest move from the seed %.1f um" $title [lindex $moves 0 0]]
+  foreach move [lrange $moves 0 4] {
+    lassign $move distance inst x0 y0 x y
+    puts [format "  %.1f um: %s %s from (%.1f %.1f) to (%.1f %.1f)" $distance [$inst getName] \
+      [[$inst getMaster] getName] [expr {$x0 / double($::units)}] [expr {$y0 / double($::units)}] \
+      [expr {$x / double($::units)}] [expr {$y / double($::units)}]]
+  }
 }
-lock_base
-detailed_placement
-unlock_base
-check_placement -verbose
+legalize "at their seeds"
 
-set largest 0
+# Logic around the placed flip-flops
+# A new flip-flop is 27 sites wide, and with the base cells locked the legalizer found
+# room for the 35 counter bits of run c2a's ECO, seeded together in the register block,
+# only up to 271 um from their seeds, while their logic stayed at the seeds. The other
+# new cells are seeded again around the flip-flops where these landed, and legalized
+# again with the flip-flops held.
+set flops [dict create]
 foreach inst $::created {
-  lassign [dict get $seeds $inst] x0 y0
-  lassign [$inst getLocation] x y
-  set largest [expr {max($largest, abs($x - $x0) + abs($y - $y0))}]
+  if {[is_leaf [$inst getMaster]]} {
+    dict set flops $inst 1
+  }
+  dict set positions $inst [$inst getLocation]
 }
-puts [format "ECO cells legalized, largest move from the seed %.1f um" [expr {$largest / double($units)}]]
+seed [dict merge $::copy_seats $flops]
+legalize "around the placed flip-flops" $flops
 
 # Clock leaves of core_clk
 # Leaves are the nets of the core_clk buffer tree that feed only flip-flops. Each new
@@ -160,10 +189,7 @@ foreach inst $::created {
 }
 puts "New flip-flops on existing leaves: $clock_joins, on copied leaf drivers: $clock_copies"
 if {$clock_copies} {
-  lock_base
-  detailed_placement
-  unlock_base
-  check_placement -verbose
+  legalize "with the copied leaf drivers"
 }
 global_connect
 
@@ -220,7 +246,7 @@ proc report_ends {title} {
 # far, and the slack below is judged as it is. Repair cells and resized cells join the
 # created list and are legalized like the ECO cells. Cells are told by name, since a
 # new cell can take the handle of one that repair removed.
-proc repair_eco {args} {
+proc repair_eco {margin args} {
   set new [dict create]
   foreach inst $::created {
     dict set new $inst 1
@@ -249,7 +275,7 @@ proc repair_eco {args} {
   set_false_path -to $::other_ends
   foreach step {setup hold} {
     if {$step eq "setup"} {
-      set failed [catch {repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose {*}$args} message]
+      set failed [catch {repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose {*}$args} message]
     } else {
       set failed [catch {repair_timing -hold -hold_margin 0.05 -verbose} message]
     }
@@ -284,10 +310,7 @@ proc repair_eco {args} {
     }
   }
   puts "Repair cells: $repair_cells, base cells resized: $resized"
-  lock_base
-  detailed_placement
-  unlock_base
-  check_placement -verbose
+  legalize "after repair"
   global_connect
 }
 
@@ -296,87 +319,91 @@ proc repair_eco {args} {
 # routing is open, so the first repair estimates from placement.
 estimate_parasitics -placement
 report_ends "before repair"
-repair_eco
+repair_eco 0.0
 
-# Wires of the touched nets, and of their neighbours for the global route
+# Global routes of the touched nets among the others' guides
 # The detailed router keeps every wire it finds, so each net whose pins changed loses
-# its old wire and is routed again. The global router takes the wires that stay as
-# blockages, and on runs e18 and h1 the north strip beside the register block then had
-# no room for the new nets: 788 gcells overflowed on h1 and 2-pin nets of 165 um took
-# 1.6 mm detours, up to 0.74 pF, for -27.7 ns. Nets with a pin within ECO_RIP_REACH of
-# a new cell lend their wires for the global route, which then places them with the
-# new nets, and take them back after it. Their wires stay as the base routed them: on
-# h1 the detailed router found no access point (DRT-1231) at six pins of such nets
-# when their wires were removed.
-set rip_reach [expr {$::env(ECO_RIP_REACH) * $units}]
-set boxes {}
-foreach inst $::created {
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $rip_reach}] [expr {[$box yMin] - $rip_reach}] \
-    [expr {[$box xMax] + $rip_reach}] [expr {[$box yMax] + $rip_reach}]]
+# its old wire and is routed again. The global router then routes these nets
+# incrementally, as the base's repairs on the routed database do, among the guides of
+# the nets that keep their wires. The adjustments of the base's layers are left out,
+# since those guides already hold the room that the wires take.
+# Two other ways failed on run c2a's ECO. A full global route takes the kept wires as
+# blockages, with about twice the room that they use, and found the north strip beside
+# the register block full: 730 nets took 274 mm of global routes, and the new paths
+# read -8.2 ns. Nets with a pin within 15 um of a new cell lent their wires to it, and
+# the 4,781 nets so lent then kept wires where the new nets' guides ran: the detailed
+# router's first pass ended with 14,349 violations, as run h1's did with 14,263. Routed
+# anew along their new guides instead, such nets stopped the detailed router in its
+# first pass with DRT-1231 at 8 pins.
+source [file join $eco_dir .. flow global_route.tcl]
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer 0
 }
-set neighbours [dict create]
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      if {![dict exists $::touched_nets $net]} {
-        dict set neighbours $net 1
-      }
-    }
-    break
-  }
-}
+global_route -start_incremental
 set rerouted 0
+set rebuilt 0
 foreach net [dict keys $::touched_nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr rerouted
   }
-}
-set lent {}
-foreach net [dict keys $neighbours] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    $wire detach
-    lappend lent [list $wire $net]
+
+  # A pin connected again marks a base net for the incremental route
+  if {[llength [$net getGuides]]} {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    continue
   }
-}
-puts "Nets to route again: [dict size $::touched_nets], $rerouted with old wires;\
-  neighbours' wires lent for the global route: [llength $lent]"
 
-# Global routes with the base's layers
-# The router routes every net without a wire and keeps the others as blockages. Their
-# wires already take the room that the base's layer adjustments reserve, and with both
-# the ripped neighbours of run h1 took three times their base wire capacitance, 0.36 pF
-# for 0.10 pF, so the adjustments are left out here.
-source [file join $eco_dir .. flow global_route.tcl]
-foreach layer {Metal2 Metal3 Metal4 Metal5} {
-  set_global_routing_layer_adjustment $layer 0
+  # New nets made again while the router listens
+  # The router knows only the nets of the database that it read, and routed none of
+  # the new nets on run c2a's ECO, so each new net is made again, pin by pin.
+  set name [$net getName]
+  $net rename ${name}_old
+  set copy [odb::dbNet_create $::block $name]
+  $copy setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $copy
+  }
+  odb::dbNet_destroy $net
+  dict unset ::touched_nets $net
+  dict set ::touched_nets $copy 1
+  incr rebuilt
 }
-global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-foreach entry $lent {
-  lassign $entry wire net
-  $wire attach $net
-}
+puts "Nets to route again: [dict size $::touched_nets], $rerouted with old wires, $rebuilt new"
 
-# Repair on the global routes
-estimate_parasitics -global_routing
-report_ends "on the global routes"
+# No congestion report is asked of an incremental route: on run c2a's ECO the router
+# wrote it under a garbled name in the working folder.
+global_route -end_incremental -allow_congestion
+
+# Repair on the global routes, in two rounds
 # On run h1 this repair ran past 220 iterations at -1.40 ns and stalled in its buffer
-# removal for minutes, so it is bounded and skips the last-gasp phase.
-global_route -start_incremental
-repair_eco -max_iterations 200 -skip_last_gasp
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_repaired.rpt
+# removal for minutes, so it is bounded and skips the last-gasp phase. The legalization
+# after it moves its cells up to 30 um in the full north strip, and on run c2a's ECO a
+# repair to -0.085 ns read -0.344 ns after it, so a second round mends what the first
+# one's legalization undid. The margin of 0.2 ns covers the detailed routes of the
+# changed nets, as in the base's repairs on the routed database.
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  report_ends "on the global routes, round $round"
+  global_route -start_incremental
+  repair_eco 0.2 -max_iterations 200 -skip_last_gasp
+  global_route -end_incremental -allow_congestion
+}
 
 # Slack after the step, on the new global routes
 estimate_parasitics -global_routing
 report_ends "after repair"
+set paths $::env(REPORTS_DIR)/5_4_eco_paths.rpt
+report_checks -path_delay max -corner slow -to $::changed_ends -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $paths
+report_checks -path_delay min -corner fast -to $::changed_ends -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 >> $paths
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3

@@ -45,7 +45,45 @@ puts "ECO cells new, resized or moved: $moved, nets routed again: [dict size $re
 # cells are found again first, or the router stops on their pins.
 pin_access
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 10 -verbose 1]
-detailed_route {*}$route_args
+
+# Routing again where a kept wire's pin has no access point
+# The router can stop with DRT-1231 at pins of nets that kept their wires, beside new
+# cells (on runs h1 and c2a_eco at _31876_/Y, a NOR2 in the north strip). Those nets'
+# wires go too and the router runs again, at most three times. Without the error it
+# runs once. The second run keeps the first one's markers in its counts: on run c2a_eco
+# its first pass reported 19,111 violations where the first run's had 9,580.
+proc route_eco {} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$::route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$message ne "DRT-1231" || $attempt > 3} {
+      error $message
+    }
+    set nets [dict create]
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      set slash [string last / $pin]
+      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        dict set nets [$iterm getNet] $pin
+      }
+    }
+    if {![dict size $nets]} {
+      error $message
+    }
+    dict for {net pin} $nets {
+      odb::dbWire_destroy [$net getWire]
+      puts "DRT-1231 at $pin: wire of [$net getName] destroyed"
+    }
+    puts "Detailed routing again, attempt [expr {$attempt + 1}]"
+  }
+}
+route_eco
 
 # Antenna repair on the detailed routes, in up to three rounds
 # Run s1's reroute left 12 nets over the antenna ratio with the repair before
@@ -53,7 +91,7 @@ detailed_route {*}$route_args
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
   repair_antennas sg13g2_antennanp
-  detailed_route {*}$route_args
+  route_eco
   incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
