@@ -325,8 +325,7 @@ repair_eco 0.0
 # The detailed router keeps every wire it finds, so each net whose pins changed loses
 # its old wire and is routed again. The global router then routes these nets
 # incrementally, as the base's repairs on the routed database do, among the guides of
-# the nets that keep their wires. The adjustments of the base's layers are left out,
-# since those guides already hold the room that the wires take.
+# the nets that keep their wires, with the base's layer adjustments.
 # Two other ways failed on run c2a's ECO. A full global route takes the kept wires as
 # blockages, with about twice the room that they use, and found the north strip beside
 # the register block full: 730 nets took 274 mm of global routes, and the new paths
@@ -335,10 +334,9 @@ repair_eco 0.0
 # router's first pass ended with 14,349 violations, as run h1's did with 14,263. Routed
 # anew along their new guides instead, such nets stopped the detailed router in its
 # first pass with DRT-1231 at 8 pins.
+# With the adjustments at 0 (run G) the incremental routes promised room that the
+# kept wires held, and the detailed router's first pass ended with 9,580 violations.
 source [file join $eco_dir .. flow global_route.tcl]
-foreach layer {Metal2 Metal3 Metal4 Metal5} {
-  set_global_routing_layer_adjustment $layer 0
-}
 global_route -start_incremental
 set rerouted 0
 set rebuilt 0
