@@ -6,12 +6,12 @@ seb,core_area_um2,2.3785e+06
 seb,die_area_um2,5.14382e+06
 seb,excepted_endpoints,1619
 seb,exceptions,18
-seb,hold_slack_ns,0.050327
+seb,hold_slack_ns,0.05425
 seb,max_delays_ns,7.5
 seb,multicycles,1
 seb,period_ns,7.5
 seb,power_mw,114.687
-seb,setup_slack_ns,-0.749002
+seb,setup_slack_ns,0.205818
 seb,synth_cells,35275
 seb,timed_endpoints,48116
 seb,wire_length_um,3.60947e+06
