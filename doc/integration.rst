@@ -4,7 +4,7 @@ Falakro-SEB integration notes
 Falakro-SEB is delivered as a complete pad-limited chip, ``seb_chip``, with
 its 64-pad ring, seal ring and fill. These notes give chip assembly and the
 board designer what they need beyond the interface document. The pad order
-and the board-side slacks are from run c2a's final database, the pad list
+and the board-side slacks are from run c3's final database, the pad list
 check's and the port timing target's on its extracted parasitics. The notes on
 the hand-off views describe their first build on run f18. None of the figures
 is an estimate.
@@ -15,7 +15,7 @@ Pads by edge
 Pads are listed west and east from south to north, south and north from west
 to east. Each pad instance is named ``u_pad_<edge><position>_<signal>``, for
 example ``u_pad_e07_uplink_clk``. The pad list check that ``make pad-list``
-runs finds every pad of run c2a's final database in this order, on its port's
+runs finds every pad of run c3's final database in this order, on its port's
 net and with its port's direction.
 
 =====  ============================================================================================
@@ -83,45 +83,47 @@ function mode by a maximum delay of 7.5 ns alone, so they have no hold check
 there. The core clock row holds every path that ``core_clk`` captures.
 
 =======================  =========  =========  =========  ===========  ===========  ===========
-\                        \          Base, run c2a         After the ECO             \
+\                        \          Base, run c3          After the ECO             \
 -----------------------  ---------  --------------------  ------------------------  -----------
 Interface                Check      Slow       Fast       Slow         Fast         Source
 =======================  =========  =========  =========  ===========  ===========  ===========
-front-end links          setup      0.813      3.486      not yet run  not yet run  port timing
-front-end links          hold       0.128      0.603      not yet run  not yet run  port timing
-downlink                 setup      4.446      8.264      not yet run  not yet run  port timing
-downlink                 hold       4.161      2.807      not yet run  not yet run  port timing
-uplink                   setup      0.192      0.830      not yet run  not yet run  port timing
-uplink                   hold       4.495      4.829      not yet run  not yet run  port timing
-core clock               setup      -0.749     4.362      not yet run  not yet run  port timing
-core clock               hold       0.154      0.050      not yet run  not yet run  port timing
-reset                    recovery   1.112      5.054      not yet run  not yet run  port timing
+front-end links          setup      0.845      3.496      not yet run  not yet run  port timing
+front-end links          hold       0.124      0.602      not yet run  not yet run  port timing
+downlink                 setup      4.415      8.252      not yet run  not yet run  port timing
+downlink                 hold       4.148      2.832      not yet run  not yet run  port timing
+uplink                   setup      0.228      0.840      not yet run  not yet run  port timing
+uplink                   hold       4.503      4.831      not yet run  not yet run  port timing
+core clock               setup      0.206      4.545      not yet run  not yet run  port timing
+core clock               hold       0.153      0.054      not yet run  not yet run  port timing
+reset                    recovery   1.140      5.067      not yet run  not yet run  port timing
 reset                    removal    not timed  not timed  not yet run  not yet run  constraints
-pause                    max delay  1.586      5.185      not yet run  not yet run  port timing
+pause                    max delay  1.566      5.175      not yet run  not yet run  port timing
 pause                    hold       not timed  not timed  not yet run  not yet run  constraints
-interrupt                max delay  1.120      4.829      not yet run  not yet run  port timing
+interrupt                max delay  1.126      4.832      not yet run  not yet run  port timing
 interrupt                hold       not timed  not timed  not yet run  not yet run  constraints
-scan in, shift mode      setup      15.112     15.047     not yet run  not yet run  port timing
-scan in, shift mode      hold       1.031      0.350      not yet run  not yet run  port timing
-scan enable, shift mode  setup      9.632      12.874     not yet run  not yet run  port timing
-scan enable, shift mode  hold       1.094      0.300      not yet run  not yet run  port timing
-scan out, shift mode     setup      30.274     35.838     not yet run  not yet run  port timing
-scan out, shift mode     hold       7.524      2.927      not yet run  not yet run  port timing
-reset, shift mode        recovery   10.945     13.592     not yet run  not yet run  port timing
-reset, shift mode        removal    0.837      0.134      not yet run  not yet run  port timing
+scan in, shift mode      setup      15.120     15.051     not yet run  not yet run  port timing
+scan in, shift mode      hold       1.030      0.351      not yet run  not yet run  port timing
+scan enable, shift mode  setup      9.648      12.872     not yet run  not yet run  port timing
+scan enable, shift mode  hold       1.107      0.306      not yet run  not yet run  port timing
+scan out, shift mode     setup      30.233     35.762     not yet run  not yet run  port timing
+scan out, shift mode     hold       7.558      2.939      not yet run  not yet run  port timing
+reset, shift mode        recovery   10.946     13.592     not yet run  not yet run  port timing
+reset, shift mode        removal    0.813      0.127      not yet run  not yet run  port timing
 =======================  =========  =========  =========  ===========  ===========  ===========
 
 Slow is the corner slow_1p08V_125C and fast the corner fast_1p32V_m40C. The
-figures are from ``make port-timing RUN=c2a``, which times each interface
+figures are from ``make port-timing RUN=c3``, which times each interface
 from or to its ports on the final database, one corner a session, here with
-the sign-off command's SPEF of each corner. On run f18 the same target gave
-every figure within 1 ps of the command's own endpoint slacks, and on run c2a
-its core clock figures equal the command's worst slacks. The ECO columns are
-to be filled from the same target on the ECO run, which has not been built.
+the hand-off SPEF of each corner (the same extraction rules and corner
+scaling as the sign-off command). On run f18 the same target gave every
+figure within 1 ps of the command's own endpoint slacks, and on run c3 its
+core clock figures equal the command's worst slacks (+0.206 ns slow setup,
++0.054 ns fast hold). The ECO columns are to be filled from the same target
+on the ECO run, which has not been built.
 
-No port path misses on run c2a. The core clock misses setup at the slow
-corner on the clusterer's eviction flag, an open item of the sign-off
-(runs/c2-clean-run.rst).
+No port path misses on run c3, and neither does the core clock. The thinnest
+board margin is the uplink's setup at the slow corner, +0.228 ns on
+``uplink_data[1]``.
 
 Hand-off views
 --------------

@@ -44,6 +44,7 @@ q3    857c5e2  clock tree  -0.422    -53.944   +0.100     not run   not run  not
 c2    857c5e2  ECO stage   -0.749    -1.822    +0.050     0         0        not read    make signoff from a clean clone, ECO stage from 72e918f, left running
 c2a   857c5e2  sign-off    -0.749    -1.822    +0.050     0         0        not read    c2's first ECO round, finished by hand
 c2b   790a030  ECO trial   -0.189    -0.189    -0.341     0         0        not read    c2a's routed database with the useful-skew step, before hold repair
+c3    afa06fa  sign-off    +0.206    0.000     +0.054     0         0        859,520     make signoff from a clean clone, uninterrupted; three ECO rounds with useful skew
 pl1   afa06fa  global rt.  -1.001    -6.578    -0.033     not read  not run  not read    c2a's clock tree, cells at the SRAM pins held in legalization
 pl2   afa06fa  global rt.  -1.770    -10.166   +0.074     not read  not run  not read    as pl1, with a buffer at each SRAM input pin whose driver is far
 ====  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
@@ -83,7 +84,9 @@ give the slow setup on a fresh extraction of their output (s1y from the clock
 report, s1z from the next round's first step) and the hold of the clock
 report. Run c2's figures are those of its first ECO round, which run c2a
 finished and the sign-off command judged (record ``c2-clean-run``); the ECO
-trials are described in the record ``eco-stage-extraction``. Runs pl1 and
+trials are described in the record ``eco-stage-extraction``. Run c3 gives the
+sign-off command's figures on its final database (record ``c3-clean-run``).
+Runs pl1 and
 pl2 give the global-route stage's own report on c2a's clock tree, with the
 working-tree change of ``runs/pl2-pin-cells.patch`` (record ``pl-pin-cells``).
 
