@@ -6,7 +6,8 @@ by working concrete cases through it. A second reading of the plan added
 cases R13 to R15, the placed and routed trials added R16 and R17, and the
 testbench added R25. The
 plan of the energy floor revision was reviewed the same way against the
-requirements, the specification and the change, which added R18 to R24. Each
+requirements, the specification and the change, which added R18 to R24, and
+its trial insertion on a routed base added R26. Each
 row gives the failing case, its severity, the fix that
 the specification now carries, and the test or run that covers it. A test
 named here is listed in the testbench plan. Whether it passes is recorded in
@@ -104,4 +105,10 @@ R25      Local time held, 480 records waiting, ``DRAIN_DELAY``        serious   
          in every cycle, each granted write leaves the walk queue               taking the port ahead of the queue with the drain held, or   ``config`` with five writes
          one fuller, the fourth waits 193 cycles, and packets 5 and             a decoder that counts a packet it cannot take) needs new
          6 are lost uncounted. The plan said the queue never fills.             RTL and a new layout.
+R26      The plan put the compare in the reserved region. The         minor     The compare stands beside those registers, and only the      ECO insert step's path report on the changed
+         registers it reads and drives, the walk queue's pointer and            floor register, whose path to it holds no logic, stays in    ends (runs/eco-reroute.rst)
+         count and the clusterer's close outputs, lie about 650 um              the region (specification, Placement and clock).
+         south of the region on the routed base, so its path ran
+         there and back and missed setup by 0.46 ns on the global
+         routes of the ECO trial on run c2a.
 =======  ===========================================================  ========  ===========================================================  ==============================================
