@@ -95,8 +95,19 @@ Run c3b
 -------
 
 Run c3b is ``signoff run signoff/seb.toml -D run=c3 --out build/signoff/c3b
--j 8`` in a clean clone of commit a8af209, on run c3's final database. It had
-not finished when this record was written.
+-j 8`` in a clean clone of commit a8af209, on run c3's final database. It
+took 80 minutes, drc 3,922 s of them, and every group passed::
+
+    PASS  slack        42 of 42 items passed, 145 s
+    PASS  lvs          27 of 27 items passed, 1351 s
+    PASS  drc          3 of 3 items passed, 3922 s
+    PASS  faults       5 of 5 items passed, 449 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS seb: 31 passed; not applicable: frozen, rebuilt, levels
+
+The design and database are those of run c3. Only the pending list and the
+recorded figures differ from the commit that ``make signoff`` ran, so the
+pass comes from the command's second run and not from the target's own.
 
 Own checks
 ----------

@@ -45,6 +45,7 @@ c2    857c5e2  ECO stage   -0.749    -1.822    +0.050     0         0        not
 c2a   857c5e2  sign-off    -0.749    -1.822    +0.050     0         0        not read    c2's first ECO round, finished by hand
 c2b   790a030  ECO trial   -0.189    -0.189    -0.341     0         0        not read    c2a's routed database with the useful-skew step, before hold repair
 c3    afa06fa  sign-off    +0.206    0.000     +0.054     0         0        859,520     make signoff from a clean clone, uninterrupted; three ECO rounds with useful skew
+c3b   a8af209  sign-off    +0.206    0.000     +0.054     0         0        859,520     the command again on c3's database with c3's pending list and record: SIGNOFF PASS
 pl1   afa06fa  global rt.  -1.001    -6.578    -0.033     not read  not run  not read    c2a's clock tree, cells at the SRAM pins held in legalization
 pl2   afa06fa  global rt.  -1.770    -10.166   +0.074     not read  not run  not read    as pl1, with a buffer at each SRAM input pin whose driver is far
 ====  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================

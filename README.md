@@ -36,7 +36,12 @@ every item and failed only because signoff/pending still listed slow setup
 ("nothing fails under the pending row seb:slack: remove the row"), and the
 record group failed on run c2a's recorded setup slack. The row is removed
 and runs/signoff.csv holds c3's slacks (`signoff run --only slack --record`
-on c3's database).
+on c3's database). The command then ran in full again on c3's final
+database from a clean clone of commit a8af209, which holds both changes, and
+gave `SIGNOFF PASS seb: 31 passed; not applicable: frozen, rebuilt, levels`
+(run c3b). The base chip is signed off on that run. The target itself has
+not yet given the pass in one go, since its own sign-off step judged the
+older pending list and record.
 
 The figures in the table are run c3's.
 
