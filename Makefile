@@ -15,7 +15,8 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 export TMPDIR ?= /tmp
 
 .PHONY: synth floorplan place cts global-route detail-route route finish clock-report timing early \
-  check-floorplan check-floorplan-fault reset-x scan-shift unit ci ci-function ci-flow eco-route eco-round signoff clean-flow
+  check-floorplan check-floorplan-fault reset-x scan-shift unit ci ci-function ci-flow eco-route eco-round \
+  signoff signoff-base signoff-eco clean-flow
 
 include flow/gds.mk flow/handoff.mk
 -include eco/eco.mk
@@ -183,6 +184,7 @@ reset-x:
 # The runs with and without a capture cycle first go side by side to halve the time.
 SCAN_SHIFT ?= build/scan_shift/$(RUN)
 SCAN_ODB ?= $(RESULTS)/3_place.odb
+SCAN_PLACE_LOG ?= $(WORK)/logs/ihp-sg13g2/seb/base/3_3_place_gp.log
 scan-shift:
 	mkdir -p $(SCAN_SHIFT)
 	NETLIST_ODB=$(SCAN_ODB) NETLIST_VERILOG=$(SCAN_SHIFT)/netlist.v $(OPENROAD) flow/write_netlist.tcl \
@@ -191,7 +193,7 @@ scan-shift:
 	  > $(SCAN_SHIFT)/trace.log
 	grep "^Scan chain" $(SCAN_SHIFT)/trace.log
 	sed -n 's/^Scan chain \([0-2]\): \([0-9]*\) flip-flops, from.*/+flow\1_length=\2/p' \
-	  $(WORK)/logs/ihp-sg13g2/seb/base/3_3_place_gp.log >> $(SCAN_SHIFT)/chains.args
+	  $(SCAN_PLACE_LOG) >> $(SCAN_SHIFT)/chains.args
 	iverilog -g2012 -gno-specify -DFUNCTIONAL -o $(SCAN_SHIFT)/sim -s scan_shift_tb \
 	  $(RESET_X_MODELS) $(SCAN_SHIFT)/netlist.v tests/scan_shift_tb.sv 2> $(SCAN_SHIFT)/compile.log
 	vvp -n $(SCAN_SHIFT)/sim $$(cat $(SCAN_SHIFT)/chains.args) > $(SCAN_SHIFT)/shift.log & \
@@ -225,16 +227,27 @@ ci-flow:
 
 # Everything from a clean checkout to the sealed GDS, the scripted repairs on the routed
 # database included, then the sign-off command and the project's own checks on the
-# final database. Every step runs, and the target fails at the end if any of them failed.
+# final database. The ECO level starts from the base's routed database beside the base's
+# finish and sign-off, since the sign-off command spends most of its hour in the
+# single-threaded drc. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_OUT ?= build/signoff/seb
 FINAL_ODB = $(RESULTS)/6_final.odb
+ECO_THREADS ?= 6
 signoff:
 	$(MAKE) place RUN=$(RUN) THREADS=$(THREADS)
 	$(MAKE) cts RUN=$(RUN) THREADS=$(THREADS)
 	$(MAKE) route RUN=$(RUN) THREADS=$(THREADS)
 	$(MAKE) eco-route RUN=$(RUN) THREADS=$(THREADS)
-	$(MAKE) finish RUN=$(RUN) THREADS=$(THREADS)
+	rm -f $(WORK)/signoff_*.status
+	$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-eco RUN=$(RUN) THREADS=$(THREADS) \
+	  > $(WORK)/signoff_levels.log 2>&1 || true
+	grep -h "^make signoff" $(WORK)/signoff_base.status $(WORK)/signoff_eco.status
+	! grep -q -v "passed$$" $(WORK)/signoff_base.status $(WORK)/signoff_eco.status
+
+# Base level: finish, the sign-off command and the project's own checks
+signoff-base:
 	failed=""; \
+	$(MAKE) finish RUN=$(RUN) THREADS=$(THREADS) || failed="$$failed finish"; \
 	signoff run signoff/seb.toml -D run=$(RUN) --out $(SIGNOFF_OUT) -j $(THREADS) || failed="$$failed signoff"; \
 	$(MAKE) scan-shift RUN=$(RUN) THREADS=$(THREADS) SCAN_ODB=$(FINAL_ODB) \
 	  SCAN_SHIFT=build/scan_shift/$(RUN)_final || failed="$$failed scan-shift"; \
@@ -247,11 +260,26 @@ signoff:
 	$(MAKE) pad-list RUN=$(RUN) THREADS=$(THREADS) || failed="$$failed pad-list"; \
 	$(MAKE) handoff RUN=$(RUN) THREADS=$(THREADS) || failed="$$failed handoff"; \
 	$(MAKE) port-timing RUN=$(RUN) THREADS=$(THREADS) || failed="$$failed port-timing"; \
-	$(MAKE) eco RUN=$(RUN) THREADS=$(THREADS) || failed="$$failed eco"; \
-	signoff run signoff/seb_eco.toml -D run=$(RUN) -D run_eco=$(RUN)_eco --out $(SIGNOFF_OUT)_eco -j $(THREADS) \
+	if [ -n "$$failed" ]; then status="make signoff, base: failed:$$failed"; \
+	else status="make signoff, base: the sign-off command and every own check passed"; fi; \
+	echo "$$status" | tee $(WORK)/signoff_base.status
+
+# ECO level: the ECO on the base's routed database, its sign-off and own checks
+ECO_FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+signoff-eco:
+	failed=""; \
+	$(MAKE) eco RUN=$(RUN) THREADS=$(ECO_THREADS) || failed="$$failed eco"; \
+	signoff run signoff/seb_eco.toml -D run=$(RUN) -D run_eco=$(ECO_RUN) --out $(SIGNOFF_OUT)_eco -j $(ECO_THREADS) \
 	  || failed="$$failed signoff-eco"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: the sign-off command and every own check passed"
+	$(MAKE) scan-shift RUN=$(ECO_RUN) THREADS=$(ECO_THREADS) SCAN_ODB=$(ECO_FINAL_ODB) \
+	  SCAN_SHIFT=build/scan_shift/$(ECO_RUN)_final SCAN_PLACE_LOG=$(ECO_LOGS)/3_3_place_gp.log \
+	  || failed="$$failed scan-shift-eco"; \
+	$(MAKE) pad-list RUN=$(ECO_RUN) THREADS=$(ECO_THREADS) || failed="$$failed pad-list-eco"; \
+	$(MAKE) handoff RUN=$(ECO_RUN) THREADS=$(ECO_THREADS) || failed="$$failed handoff-eco"; \
+	$(MAKE) port-timing RUN=$(ECO_RUN) THREADS=$(ECO_THREADS) || failed="$$failed port-timing-eco"; \
+	if [ -n "$$failed" ]; then status="make signoff, ECO: failed:$$failed"; \
+	else status="make signoff, ECO: the sign-off command and every own check passed"; fi; \
+	echo "$$status" | tee $(WORK)/signoff_eco.status
 
 clean-flow:
 	rm -rf $(WORK)

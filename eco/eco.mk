@@ -48,22 +48,39 @@ eco-synth:
 	  WORK_HOME=$(CURDIR)/$(ECO_WORK) NUM_CORES=$(THREADS) synth
 
 # Changed registers, their cones, placement, clock leaves and repair on the base's
-# routed database in one session: incremental global routes of the new and changed
-# nets and of the repair
-ECO_SESSION = REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) $(OPENROAD)
+# routed database, then three repair rounds and the last route on full global routes, each
+# in a session of its own (eco/route.tcl)
+ECO_SESSION = REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) ECO_PATHS=$(CURDIR)/$(ECO_REPORTS)/5_4_eco_paths_steps.rpt $(OPENROAD)
 ECO_CLOCK_REACH ?= 150
 ECO_REGION_ENDS ?= u_core.u_walk_corr.*
 ECO_REGISTERS ?= eco/energy_floor_registers.txt
+ECO_STEP_ODB = $(ECO_RESULTS)/5_4_eco
+ECO_ROUTE = ECO_STEP=route ECO_CORNERS="slow fast" ECO_SDC=$(RESULTS)/5_route.sdc \
+  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(ROUTING_LAYER) $(ECO_SESSION) eco/route.tcl
 eco-insert:
+	rm -f $(ECO_REPORTS)/5_4_eco_paths_steps.rpt
 	ECO_STEP=insert ECO_CORNERS="slow fast" ECO_SDC=$(RESULTS)/5_route.sdc ECO_IN=$(ECO_BASE_ODB) \
 	  ECO_BASE_SYNTH=$(RESULTS)/1_synth.odb ECO_SYNTH=$(ECO_RESULTS)/1_synth.odb \
 	  ECO_REGISTERS=$(ECO_REGISTERS) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) \
-	  ECO_REGION_ENDS="$(ECO_REGION_ENDS)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(ROUTING_LAYER) \
-	  ECO_CELLS=$(ECO_RESULTS)/5_4_eco_insert_cells.txt ECO_OUT=$(ECO_RESULTS)/5_4_eco_insert.odb \
+	  ECO_REGION_ENDS="$(ECO_REGION_ENDS)" ECO_STATE=$(ECO_STEP_ODB)_placed_state.tcl \
+	  ECO_CELLS=$(ECO_RESULTS)/5_4_eco_insert_cells.txt ECO_OUT=$(ECO_STEP_ODB)_placed.odb \
 	  $(ECO_SESSION) eco/insert.tcl > $(ECO_LOG_DIR)/5_4_eco_insert.log
-	grep -E "^(ECO|Old cone|Antenna diodes|Loads moved|Partial|core_clk|New flip|No core_clk|Held|Repair cells|Nets to|Listed|worst slack|tns|  (slow|fast|listed|changed, not|new, not|rebuilt|differs))" \
+	grep -E "^(ECO|Old cone|Antenna diodes|Loads moved|Partial|core_clk|New flip|No core_clk|Held|Repair cells|Listed|  (slow|fast|listed|changed, not|new, not|rebuilt|differs))" \
 	  $(ECO_LOG_DIR)/5_4_eco_insert.log
-	grep -A10 "Final congestion report" $(ECO_LOG_DIR)/5_4_eco_insert.log | tail -n 3
+	ECO_ROUND=1 ECO_IN=$(ECO_STEP_ODB)_placed.odb ECO_STATE=$(ECO_STEP_ODB)_placed_state.tcl \
+	  ECO_OUT=$(ECO_STEP_ODB)_round_1.odb ECO_STATE_OUT=$(ECO_STEP_ODB)_round_1_state.tcl \
+	  $(ECO_ROUTE) > $(ECO_LOG_DIR)/5_4_eco_round_1.log
+	ECO_ROUND=2 ECO_IN=$(ECO_STEP_ODB)_round_1.odb ECO_STATE=$(ECO_STEP_ODB)_round_1_state.tcl \
+	  ECO_OUT=$(ECO_STEP_ODB)_round_2.odb ECO_STATE_OUT=$(ECO_STEP_ODB)_round_2_state.tcl \
+	  $(ECO_ROUTE) > $(ECO_LOG_DIR)/5_4_eco_round_2.log
+	ECO_ROUND=3 ECO_IN=$(ECO_STEP_ODB)_round_2.odb ECO_STATE=$(ECO_STEP_ODB)_round_2_state.tcl \
+	  ECO_OUT=$(ECO_STEP_ODB)_round_3.odb ECO_STATE_OUT=$(ECO_STEP_ODB)_round_3_state.tcl \
+	  $(ECO_ROUTE) > $(ECO_LOG_DIR)/5_4_eco_round_3.log
+	ECO_ROUND=final ECO_IN=$(ECO_STEP_ODB)_round_3.odb ECO_STATE=$(ECO_STEP_ODB)_round_3_state.tcl \
+	  ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_OUT=$(ECO_STEP_ODB)_insert.odb ECO_STATE_OUT=$(ECO_STEP_ODB)_insert_state.tcl \
+	  $(ECO_ROUTE) > $(ECO_LOG_DIR)/5_4_eco_route.log
+	grep -h -E "^(ECO|Held|Repair cells|Wires|Nets with|  (slow|fast|.*beyond))" \
+	  $(ECO_LOG_DIR)/5_4_eco_round_*.log $(ECO_LOG_DIR)/5_4_eco_route.log
 
 # Antenna diodes, detailed routes of the changed nets and filler, by the base's
 # reroute step, then the list of added, removed and moved cells

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow eco load.tcl]
 set eco_dir [file dirname [info script]]
+source [file join $eco_dir repair.tcl]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set list_file [open $::env(ECO_CELLS) w]
@@ -13,14 +14,6 @@ set base_block [[$base_db getChip] getBlock]
 set eco_db [odb::dbDatabase_create]
 odb::read_db $eco_db $::env(ECO_SYNTH)
 set eco_block [[$eco_db getChip] getBlock]
-
-# Registers, latches, clock gates, macros and pads end the cones
-proc is_leaf {master} {
-  if {[$master getType] ne "CORE"} {
-    return 1
-  }
-  return [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp|sighold)} [$master getName]]
-}
 
 proc is_buffer {master} {
   return [string match sg13g2_buf_* [$master getName]]
@@ -450,10 +443,6 @@ set ::created {}
 set ::copies [dict create]
 set ::base_loads {}
 set ::touched_nets [dict create]
-
-proc touch {net} {
-  dict set ::touched_nets $net 1
-}
 
 proc eco_name {name} {
   return eco_[string trim $name _]

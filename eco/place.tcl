@@ -13,55 +13,6 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# Legalization with every base cell locked, and the new cells in held
-proc lock_base {{held {}}} {
-  set ::locked {}
-  set new [dict create]
-  foreach inst $::created {
-    if {![dict exists $held $inst]} {
-      dict set new $inst 1
-    }
-  }
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend ::locked $inst
-    }
-  }
-}
-
-proc unlock_base {} {
-  foreach inst $::locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# The five largest moves are named, with their seeds, since a long move undoes the
-# timing that the seed or the repair gave.
-proc legalize {title {held {}}} {
-  set seeds [dict create]
-  foreach inst $::created {
-    dict set seeds $inst [$inst getLocation]
-  }
-  lock_base $held
-  detailed_placement
-  unlock_base
-  check_placement -verbose
-  set moves {}
-  dict for {inst seed} $seeds {
-    lassign $seed x0 y0
-    lassign [$inst getLocation] x y
-    lappend moves [list [expr {(abs($x - $x0) + abs($y - $y0)) / double($::units)}] $inst $x0 $y0 $x $y]
-  }
-  set moves [lsort -real -decreasing -index 0 $moves]
-  puts [format "ECO cells legalized %s, largest move from the seed %.1f um" $title [lindex $moves 0 0]]
-  foreach move [lrange $moves 0 4] {
-    lassign $move distance inst x0 y0 x y
-    puts [format "  %.1f um: %s %s from (%.1f %.1f) to (%.1f %.1f)" $distance [$inst getName] \
-      [[$inst getMaster] getName] [expr {$x0 / double($::units)}] [expr {$y0 / double($::units)}] \
-      [expr {$x / double($::units)}] [expr {$y / double($::units)}]]
-  }
-}
 legalize "at their seeds"
 
 # Logic around the placed flip-flops
@@ -193,222 +144,28 @@ if {$clock_copies} {
 }
 global_connect
 
-# Timing repair on the ECO cells and the nets they touch
-# Repair sees only the changed and new registers' inputs, every other end being set
-# false for it, and the base cells off the touched nets are held, so that it changes
-# only what the ECO brought. Cells on a touched net stay free, since the resizer stops
-# (RSZ-3006) where it would buffer a net with a held load, and no net is held, since it
-# stops (ODB-0373) where it would connect to one. Flip-flops and macros on those nets
-# stay held, so that every scan flip-flop keeps its place and size.
-set changed_ends {}
+# Changed and new register ends
+set end_names {}
 foreach entry $changed_pins {
   lassign $entry name pin
-  lappend changed_ends [sta::find_pin $name/$pin]
+  lappend end_names $name/$pin
 }
 foreach name $new_registers {
-  lappend changed_ends [sta::find_pin $name/D]
+  lappend end_names $name/D
 }
-set other_ends [all_outputs]
-set ends [dict create]
-foreach pin $changed_ends {
-  dict set ends [get_full_name $pin] 1
-}
-foreach pin [all_registers -data_pins] {
-  if {![dict exists $ends [get_full_name $pin]]} {
-    lappend other_ends $pin
-  }
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
-      lappend other_ends [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-}
+set_ends $end_names
 
-proc report_ends {title} {
-  puts "ECO ends $title"
-  foreach corner $::corners {
-    foreach delay {max min} {
-      set path [lindex [find_timing_paths -to $::changed_ends -path_delay $delay -corner $corner] 0]
-      if {$path eq ""} {
-        puts "  $corner $delay: no path"
-      } else {
-        puts [format "  %s %s worst slack %.3f" $corner $delay [get_property $path slack]]
-      }
-    }
-  }
-}
-
-# repair_design is left out: it works on every net, and stops (RSZ-3006) at the first
-# base net with a slew miss and a held load. A repair that stops leaves what it did so
-# far, and the slack below is judged as it is. Repair cells and resized cells join the
-# created list and are legalized like the ECO cells. Cells are told by name, since a
-# new cell can take the handle of one that repair removed.
-proc repair_eco {margin args} {
-  set new [dict create]
-  foreach inst $::created {
-    dict set new $inst 1
-  }
-  foreach net [dict keys $::touched_nets] {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![is_leaf [$inst getMaster]]} {
-        dict set new $inst 1
-      }
-    }
-  }
-  set masters [dict create]
-  foreach inst [$::block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  set held_insts {}
-  foreach inst [$::block getInsts] {
-    if {![dict exists $new $inst] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held_insts $inst
-    }
-  }
-  puts "Held for repair: [llength $held_insts] cells"
-
-  set_false_path -to $::other_ends
-  foreach step {setup hold} {
-    if {$step eq "setup"} {
-      set failed [catch {repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose {*}$args} message]
-    } else {
-      set failed [catch {repair_timing -hold -hold_margin 0.05 -verbose} message]
-    }
-    if {$failed} {
-      puts "ECO repair of $step stopped: $message"
-    }
-  }
-  unset_path_exceptions -to $::other_ends
-  foreach inst $held_insts {
-    $inst setDoNotTouch 0
-  }
-
-  set created_names [dict create]
-  foreach inst $::created {
-    dict set created_names [$inst getName] 1
-  }
-  set repair_cells 0
-  set resized 0
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-      lappend ::created $inst
-      incr repair_cells
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-          touch [$iterm getNet]
-        }
-      }
-    } elseif {[[$inst getMaster] getName] ne [dict get $masters $name] && ![dict exists $created_names $name]} {
-      lappend ::created $inst
-      incr resized
-    }
-  }
-  puts "Repair cells: $repair_cells, base cells resized: $resized"
-  legalize "after repair"
-  global_connect
-}
-
-# Placement parasitics
+# Repair on the placement estimate
 # repair_design stops with EST-0104 on the global-route parasitics while the incremental
-# routing is open, so the first repair estimates from placement.
+# routing is open, so slew and capacitance are repaired here. The global routes and the
+# repair on them follow in sessions of their own (eco/route.tcl).
 estimate_parasitics -placement
 report_ends "before repair"
-repair_eco 0.0
-
-# Global routes of the touched nets among the others' guides
-# The detailed router keeps every wire it finds, so each net whose pins changed loses
-# its old wire and is routed again. The global router then routes these nets
-# incrementally, as the base's repairs on the routed database do, among the guides of
-# the nets that keep their wires, with the base's layer adjustments.
-# Two other ways failed on run c2a's ECO. A full global route takes the kept wires as
-# blockages, with about twice the room that they use, and found the north strip beside
-# the register block full: 730 nets took 274 mm of global routes, and the new paths
-# read -8.2 ns. Nets with a pin within 15 um of a new cell lent their wires to it, and
-# the 4,781 nets so lent then kept wires where the new nets' guides ran: the detailed
-# router's first pass ended with 14,349 violations, as run h1's did with 14,263. Routed
-# anew along their new guides instead, such nets stopped the detailed router in its
-# first pass with DRT-1231 at 8 pins.
-# With the adjustments at 0 (run G) the incremental routes promised room that the
-# kept wires held, and the detailed router's first pass ended with 9,580 violations.
-source [file join $eco_dir .. flow global_route.tcl]
-global_route -start_incremental
-set rerouted 0
-set rebuilt 0
-foreach net [dict keys $::touched_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-
-  # A pin connected again marks a base net for the incremental route
-  if {[llength [$net getGuides]]} {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    continue
-  }
-
-  # New nets made again while the router listens
-  # The router knows only the nets of the database that it read, and routed none of
-  # the new nets on run c2a's ECO, so each new net is made again, pin by pin.
-  set name [$net getName]
-  $net rename ${name}_old
-  set copy [odb::dbNet_create $::block $name]
-  $copy setSigType [$net getSigType]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $copy
-  }
-  odb::dbNet_destroy $net
-  dict unset ::touched_nets $net
-  dict set ::touched_nets $copy 1
-  incr rebuilt
-}
-puts "Nets to route again: [dict size $::touched_nets], $rerouted with old wires, $rebuilt new"
-
-# No congestion report is asked of an incremental route: on run c2a's ECO the router
-# wrote it under a garbled name in the working folder.
-global_route -end_incremental -allow_congestion
-
-# Repair on the global routes, in two rounds
-# On run h1 this repair ran past 220 iterations at -1.40 ns and stalled in its buffer
-# removal for minutes, so it is bounded and skips the last-gasp phase. The legalization
-# after it moves its cells up to 30 um in the full north strip, and on run c2a's ECO a
-# repair to -0.085 ns read -0.344 ns after it, so a second round mends what the first
-# one's legalization undid. The margin of 0.2 ns covers the detailed routes of the
-# changed nets, as in the base's repairs on the routed database.
-foreach round {1 2} {
-  estimate_parasitics -global_routing
-  report_ends "on the global routes, round $round"
-  global_route -start_incremental
-  repair_eco 0.2 -max_iterations 200 -skip_last_gasp
-  global_route -end_incremental -allow_congestion
-}
-
-# Slack after the step, on the new global routes
-estimate_parasitics -global_routing
-report_ends "after repair"
-set paths $::env(REPORTS_DIR)/5_4_eco_paths.rpt
-report_checks -path_delay max -corner slow -to $::changed_ends -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 > $paths
-report_checks -path_delay min -corner fast -to $::changed_ends -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 >> $paths
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -max -digits 3
-report_tns -min -digits 3
+repair_eco 0.0 1
 
 foreach inst $::created {
   puts $list_file "placed [$inst getName] [[$inst getMaster] getName]"
 }
 close $list_file
+write_state $::env(ECO_STATE)
 write_db $::env(ECO_OUT)

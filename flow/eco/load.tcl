@@ -46,7 +46,11 @@ foreach inst [$block getInsts] {
 # antenna diodes added after detailed routing have no global route, and repair_design
 # stopped on such a net (RSZ-0074). Without an extraction, as at the global routing
 # stage, the global routes' estimate serves, scaled to the sign-off extraction.
-if {[info exists ::env(ECO_SPEF_DIR)]} {
+# The ECO's route sessions start from placement parasitics, since the insertion's new
+# nets have no global routes yet (EST-0005), and route every net before any timing.
+if {$::env(ECO_STEP) eq "route"} {
+  estimate_parasitics -placement
+} elseif {[info exists ::env(ECO_SPEF_DIR)]} {
   estimate_parasitics -placement
   foreach corner $corners {
     read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef

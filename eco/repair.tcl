@@ -1,0 +1,289 @@
+# ECO cells, their legalization and their timing repair, sourced by eco/insert.tcl and
+# eco/route.tcl
+
+# Registers, latches, clock gates, macros and pads end the cones
+proc is_leaf {master} {
+  if {[$master getType] ne "CORE"} {
+    return 1
+  }
+  return [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp|sighold)} [$master getName]]
+}
+
+proc touch {net} {
+  dict set ::touched_nets $net 1
+}
+
+# Legalization with every base cell locked, and the new cells in held
+proc lock_base {{held {}}} {
+  set ::locked {}
+  set new [dict create]
+  foreach inst $::created {
+    if {![dict exists $held $inst]} {
+      dict set new $inst 1
+    }
+  }
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend ::locked $inst
+    }
+  }
+}
+
+proc unlock_base {} {
+  foreach inst $::locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The five largest moves are named, with their seeds, since a long move undoes the
+# timing that the seed or the repair gave.
+proc legalize {title {held {}}} {
+  set seeds [dict create]
+  foreach inst $::created {
+    dict set seeds $inst [$inst getLocation]
+  }
+  lock_base $held
+  detailed_placement
+  unlock_base
+  check_placement -verbose
+  set moves {}
+  dict for {inst seed} $seeds {
+    lassign $seed x0 y0
+    lassign [$inst getLocation] x y
+    lappend moves [list [expr {(abs($x - $x0) + abs($y - $y0)) / double($::units)}] $inst $x0 $y0 $x $y]
+  }
+  set moves [lsort -real -decreasing -index 0 $moves]
+  puts [format "ECO cells legalized %s, largest move from the seed %.1f um" $title [lindex $moves 0 0]]
+  foreach move [lrange $moves 0 4] {
+    lassign $move distance inst x0 y0 x y
+    puts [format "  %.1f um: %s %s from (%.1f %.1f) to (%.1f %.1f)" $distance [$inst getName] \
+      [[$inst getMaster] getName] [expr {$x0 / double($::units)}] [expr {$y0 / double($::units)}] \
+      [expr {$x / double($::units)}] [expr {$y / double($::units)}]]
+  }
+}
+
+# Changed and new register ends, and every other end
+# Repair sees only the changed and new registers' inputs, every other end being set
+# false for it.
+proc set_ends {pin_names} {
+  set ::changed_ends {}
+  set ends [dict create]
+  foreach name $pin_names {
+    lappend ::changed_ends [sta::find_pin $name]
+    dict set ends $name 1
+  }
+  set ::other_ends [all_outputs]
+  foreach pin [all_registers -data_pins] {
+    if {![dict exists $ends [get_full_name $pin]]} {
+      lappend ::other_ends $pin
+    }
+  }
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+        lappend ::other_ends [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+}
+
+# Touched nets whose global routes stray furthest beyond their pins
+proc report_detours {title} {
+  set detours {}
+  foreach net [dict keys $::touched_nets] {
+    set guides [$net getGuides]
+    if {![llength $guides] || [$net getITermCount] < 2} continue
+    set pin_x {}
+    set pin_y {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend pin_x $x
+      lappend pin_y $y
+    }
+    set guide_x {}
+    set guide_y {}
+    foreach guide $guides {
+      set box [$guide getBox]
+      lappend guide_x [$box xMin] [$box xMax]
+      lappend guide_y [$box yMin] [$box yMax]
+    }
+    set pins [expr {[tcl::mathfunc::max {*}$pin_x] - [tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_y] - [tcl::mathfunc::min {*}$pin_y]}]
+    set routes [expr {[tcl::mathfunc::max {*}$guide_x] - [tcl::mathfunc::min {*}$guide_x] + [tcl::mathfunc::max {*}$guide_y] - [tcl::mathfunc::min {*}$guide_y]}]
+    lappend detours [list [expr {($routes - $pins) / double($::units)}] [$net getName] [expr {$pins / double($::units)}]]
+  }
+  set detours [lsort -real -decreasing -index 0 $detours]
+  puts "ECO nets straying furthest beyond their pins, $title"
+  foreach detour [lrange $detours 0 4] {
+    lassign $detour extra name pins
+    puts [format "  %s: %.0f um beyond a pin box of %.0f um" $name $extra $pins]
+  }
+}
+
+# Worst slack at the ends, and the worst setup path into the step's path report
+proc report_ends {title} {
+  puts "ECO ends $title"
+  foreach corner $::corners {
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -to $::changed_ends -path_delay $delay -corner $corner] 0]
+      if {$path eq ""} {
+        puts "  $corner $delay: no path"
+      } else {
+        puts [format "  %s %s worst slack %.3f" $corner $delay [get_property $path slack]]
+      }
+    }
+  }
+  set paths [open $::env(ECO_PATHS) a]
+  puts $paths "ECO ends $title"
+  close $paths
+  report_checks -path_delay max -corner slow -to $::changed_ends -fields {slew cap fanout} -digits 3 \
+    >> $::env(ECO_PATHS)
+}
+
+# Timing repair on the ECO cells and the nets they touch
+# The base cells off the touched nets are held, so that repair changes only what the
+# ECO brought. Cells on a touched net stay free, since the resizer stops (RSZ-3006)
+# where it would buffer a net with a held load, and no net is held for timing repair,
+# since it stops (ODB-0373) where it would connect to one. Flip-flops and macros on
+# those nets stay held, so that every scan flip-flop keeps its place and size. A repair
+# that stops leaves what it did so far, and the slack is judged as it is. Repair cells
+# and resized cells join the created list and are legalized like the ECO cells. Cells
+# are told by name, since a new cell can take the handle of one that repair removed.
+set eco_wire_length 150
+proc repair_eco {margin slew args} {
+  set new [dict create]
+  foreach inst $::created {
+    dict set new $inst 1
+  }
+  foreach net [dict keys $::touched_nets] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![is_leaf [$inst getMaster]]} {
+        dict set new $inst 1
+      }
+    }
+  }
+  set masters [dict create]
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set held_insts {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $new $inst] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_insts $inst
+    }
+  }
+  puts "Held for repair: [llength $held_insts] cells"
+
+  set_false_path -to $::other_ends
+
+  # Slew and capacitance on the ECO's own nets
+  # repair_design works on every net, so the nets off the ECO are held for it: only nets
+  # that an ECO cell drives stay free, and touched nets whose loads are all free. On run
+  # c3's ECO a new net had 35 loads (2.73 ns of slew against a limit of 2.51 ns), and
+  # the old cone's removal had taken a repair buffer, so that a NOR3 of the read
+  # multiplexer drove 0.15 pF to its patch gate. A net that stops the repair (RSZ-3006
+  # at a held load) is held as well and the repair runs again, at most five times. It
+  # runs on the placement estimate, since it stops with EST-0104 on the global routes
+  # while the incremental routing is open. The old cone's removal also takes the base's
+  # wire buffers on the long read paths of the register block, and the patch gates that
+  # replace them drove up to 0.14 pF over 450 um, so the ECO's nets are buffered beyond
+  # 150 um: on run c3's ECO the first round then started at -1.79 ns, against -2.38 ns.
+  if {$slew} {
+    set drivers [dict create]
+    foreach inst $::created {
+      dict set drivers $inst 1
+    }
+    set held_nets {}
+    foreach net [$::block getNets] {
+      if {[$net isSpecial] || [$net isDoNotTouch]} continue
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [dict exists $drivers [$driver getInst]]} continue
+      if {[dict exists $::touched_nets $net]} {
+        set loads_free 1
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          if {![dict exists $new [$iterm getInst]]} {
+            set loads_free 0
+            break
+          }
+        }
+        if {$loads_free} continue
+      }
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+      utl::teeStringBegin
+      set failed [catch {repair_design -max_wire_length $::eco_wire_length -verbose} message]
+      set text [utl::teeStringEnd]
+      if {!$failed} {
+        break
+      }
+      puts "ECO repair of slew stopped: $message"
+      if {![regexp {insert buffer before loads for net (\S+)} $text -> name]} {
+        break
+      }
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        break
+      }
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+    foreach net $held_nets {
+      $net setDoNotTouch 0
+    }
+  }
+
+  foreach step {setup hold} {
+    if {$step eq "setup"} {
+      set failed [catch {repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose {*}$args} message]
+    } else {
+      set failed [catch {repair_timing -hold -hold_margin 0.05 -verbose} message]
+    }
+    if {$failed} {
+      puts "ECO repair of $step stopped: $message"
+    }
+  }
+  unset_path_exceptions -to $::other_ends
+  foreach inst $held_insts {
+    $inst setDoNotTouch 0
+  }
+
+  set created_names [dict create]
+  foreach inst $::created {
+    dict set created_names [$inst getName] 1
+  }
+  set repair_cells 0
+  set resized 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      lappend ::created $inst
+      incr repair_cells
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          touch [$iterm getNet]
+        }
+      }
+    } elseif {[[$inst getMaster] getName] ne [dict get $masters $name] && ![dict exists $created_names $name]} {
+      lappend ::created $inst
+      incr resized
+    }
+  }
+  puts "Repair cells: $repair_cells, base cells resized: $resized"
+  legalize "after repair"
+  global_connect
+}
+
+# ECO cells and ends for the next session
+proc write_state {file} {
+  set state [open $file w]
+  puts $state "# ECO cells and changed ends, written by eco/repair.tcl"
+  puts $state [list set created_names [lmap inst $::created {$inst getName}]]
+  puts $state [list set changed_end_names [lmap pin $::changed_ends {get_full_name $pin}]]
+  close $state
+}

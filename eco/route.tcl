@@ -1,0 +1,147 @@
+# Global routes of the ECO database and timing repair on them, in a session of its own
+#
+# In the insert step's session the global router, run after the insertion, sent nets of
+# 200 to 450 um up to 800 um round the north strip, in its incremental and in its full
+# routes alike (run c3's ECO, up to -13.1 ns on the new paths). Read from a database in a
+# fresh session, the same placement routed with no such detour. So each repair round on
+# the global routes, and the last route, start from a written database.
+
+source [file join [file dirname [info script]] .. flow eco load.tcl]
+set eco_dir [file dirname [info script]]
+source [file join $eco_dir repair.tcl]
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# ECO cells and ends from the step before
+source $::env(ECO_STATE)
+set ::created {}
+foreach name $created_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend ::created $inst
+  }
+}
+set ::touched_nets [dict create]
+foreach inst $::created {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      touch $net
+    }
+  }
+}
+set_ends $changed_end_names
+puts "ECO cells: [llength $::created], touched nets: [dict size $::touched_nets]"
+
+# Global routes of every net
+# Every wire goes, so that the router sees no old wire as a blockage. A full route with
+# the kept wires as blockages sent 730 nets 274 mm on run c2a's ECO.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+puts "Wires destroyed: $destroyed"
+source [file join $eco_dir .. flow global_route.tcl]
+global_route -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_detours "on the global routes, $::env(ECO_ROUND)"
+report_ends "on the global routes, $::env(ECO_ROUND)"
+
+# Repair on the global routes
+# On run h1 this repair ran past 220 iterations at -1.40 ns and stalled in its buffer
+# removal for minutes, so it is bounded and skips the last-gasp phase. The margin of
+# 0.2 ns covers the detailed routes of the changed nets, as in the base's repairs on the
+# routed database.
+if {$::env(ECO_ROUND) ne "final"} {
+  global_route -start_incremental
+  repair_eco 0.2 0 -max_iterations 200 -skip_last_gasp
+  global_route -end_incremental -allow_congestion
+  write_state $::env(ECO_STATE_OUT)
+  write_db $::env(ECO_OUT)
+  exit
+}
+
+# Paths of the changed ends
+set paths $::env(REPORTS_DIR)/5_4_eco_paths.rpt
+report_checks -path_delay max -corner slow -to $::changed_ends -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $paths
+report_checks -path_delay min -corner fast -to $::changed_ends -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 >> $paths
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_tns -min -digits 3
+
+# Base guides on the nets that the ECO left as they were
+# The detailed router then routes those nets along the base's guides, so that their
+# wires and timing stay close to the base's. A net keeps the new route where its pins
+# or their cells' places differ from the base's, and where the base's guides miss one
+# of its pins, as on nets that the base's own repairs on the routed database changed.
+proc pin_places {net} {
+  set places {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend places [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend places [list [$bterm getName]]
+  }
+  return [lsort $places]
+}
+
+proc guides_cover {net} {
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      return 0
+    }
+    set inside 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $::env(ECO_BASE_ODB)
+set base_block [[$base_db getChip] getBlock]
+set tech [[ord::get_db] getTech]
+set kept 0
+set base_nets 0
+foreach base_net [$base_block getNets] {
+  if {[$base_net isSpecial] || ![llength [$base_net getGuides]]} continue
+  incr base_nets
+  set net [$block findNet [$base_net getName]]
+  if {$net eq "NULL" || [dict exists $::touched_nets $net]} continue
+  if {[pin_places $net] ne [pin_places $base_net] || ![guides_cover $base_net]} continue
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach guide [$base_net getGuides] {
+    set layer [$tech findLayer [[$guide getLayer] getName]]
+    set via_layer [$guide getViaLayer]
+    if {$via_layer ne "NULL"} {
+      set via_layer [$tech findLayer [$via_layer getName]]
+    }
+    set box [$guide getBox]
+    set copy [odb::dbGuide_create $net $layer $via_layer \
+      [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested]]
+    $copy setIsJumper [$guide isJumper]
+    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+  }
+  incr kept
+}
+puts "Nets with the base's guides: $kept of $base_nets"
+
+write_state $::env(ECO_STATE_OUT)
+write_db $::env(ECO_OUT)
