@@ -228,8 +228,9 @@ ci-flow:
 # Everything from a clean checkout to the sealed GDS, the scripted repairs on the routed
 # database included, then the sign-off command and the project's own checks on the
 # final database. The ECO level starts from the base's routed database beside the base's
-# finish and sign-off, since the sign-off command spends most of its hour in the
-# single-threaded drc. Every step runs, and the target fails at the end if any failed.
+# finish and sign-off, and each level's own checks run beside its sign-off command, since
+# the command spends most of its time in the single-threaded drc. Every step runs, and
+# the target fails at the end if any failed.
 SIGNOFF_OUT ?= build/signoff/seb
 FINAL_ODB = $(RESULTS)/6_final.odb
 ECO_THREADS ?= 6
@@ -248,7 +249,8 @@ signoff:
 signoff-base:
 	failed=""; \
 	$(MAKE) finish RUN=$(RUN) THREADS=$(THREADS) || failed="$$failed finish"; \
-	signoff run signoff/seb.toml -D run=$(RUN) --out $(SIGNOFF_OUT) -j $(THREADS) || failed="$$failed signoff"; \
+	{ signoff run signoff/seb.toml -D run=$(RUN) --out $(SIGNOFF_OUT) -j $(THREADS) \
+	  > $(WORK)/signoff_base_command.log 2>&1; echo $$? > $(WORK)/signoff_base_command.rc; } & \
 	$(MAKE) scan-shift RUN=$(RUN) THREADS=$(THREADS) SCAN_ODB=$(FINAL_ODB) \
 	  SCAN_SHIFT=build/scan_shift/$(RUN)_final || failed="$$failed scan-shift"; \
 	$(MAKE) reset-x || failed="$$failed reset-x"; \
@@ -260,6 +262,9 @@ signoff-base:
 	$(MAKE) pad-list RUN=$(RUN) THREADS=$(THREADS) || failed="$$failed pad-list"; \
 	$(MAKE) handoff RUN=$(RUN) THREADS=$(THREADS) || failed="$$failed handoff"; \
 	$(MAKE) port-timing RUN=$(RUN) THREADS=$(THREADS) || failed="$$failed port-timing"; \
+	wait; \
+	grep -E "^(PASS|FAIL|SIGNOFF)" $(WORK)/signoff_base_command.log; \
+	[ "$$(cat $(WORK)/signoff_base_command.rc)" = 0 ] || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then status="make signoff, base: failed:$$failed"; \
 	else status="make signoff, base: the sign-off command and every own check passed"; fi; \
 	echo "$$status" | tee $(WORK)/signoff_base.status
@@ -269,14 +274,17 @@ ECO_FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 signoff-eco:
 	failed=""; \
 	$(MAKE) eco RUN=$(RUN) THREADS=$(ECO_THREADS) || failed="$$failed eco"; \
-	signoff run signoff/seb_eco.toml -D run=$(RUN) -D run_eco=$(ECO_RUN) --out $(SIGNOFF_OUT)_eco -j $(ECO_THREADS) \
-	  || failed="$$failed signoff-eco"; \
+	{ signoff run signoff/seb_eco.toml -D run=$(RUN) -D run_eco=$(ECO_RUN) --out $(SIGNOFF_OUT)_eco -j $(ECO_THREADS) \
+	  > $(WORK)/signoff_eco_command.log 2>&1; echo $$? > $(WORK)/signoff_eco_command.rc; } & \
 	$(MAKE) scan-shift RUN=$(ECO_RUN) THREADS=$(ECO_THREADS) SCAN_ODB=$(ECO_FINAL_ODB) \
 	  SCAN_SHIFT=build/scan_shift/$(ECO_RUN)_final SCAN_PLACE_LOG=$(ECO_LOGS)/3_3_place_gp.log \
 	  || failed="$$failed scan-shift-eco"; \
 	$(MAKE) pad-list RUN=$(ECO_RUN) THREADS=$(ECO_THREADS) || failed="$$failed pad-list-eco"; \
 	$(MAKE) handoff RUN=$(ECO_RUN) THREADS=$(ECO_THREADS) || failed="$$failed handoff-eco"; \
 	$(MAKE) port-timing RUN=$(ECO_RUN) THREADS=$(ECO_THREADS) || failed="$$failed port-timing-eco"; \
+	wait; \
+	grep -E "^(PASS|FAIL|SIGNOFF)" $(WORK)/signoff_eco_command.log; \
+	[ "$$(cat $(WORK)/signoff_eco_command.rc)" = 0 ] || failed="$$failed signoff-eco"; \
 	if [ -n "$$failed" ]; then status="make signoff, ECO: failed:$$failed"; \
 	else status="make signoff, ECO: the sign-off command and every own check passed"; fi; \
 	echo "$$status" | tee $(WORK)/signoff_eco.status
