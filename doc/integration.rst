@@ -4,7 +4,7 @@ Falakro-SEB integration notes
 Falakro-SEB is delivered as a complete pad-limited chip, ``seb_chip``, with
 its 64-pad ring, seal ring and fill. These notes give chip assembly and the
 board designer what they need beyond the interface document. The pad order
-and the board-side slacks are from run c3's final database, the pad list
+and the board-side slacks are from run c4's final database, the pad list
 check's and the port timing target's on its extracted parasitics. The notes on
 the hand-off views describe their first build on run f18. None of the figures
 is an estimate.
@@ -15,7 +15,7 @@ Pads by edge
 Pads are listed west and east from south to north, south and north from west
 to east. Each pad instance is named ``u_pad_<edge><position>_<signal>``, for
 example ``u_pad_e07_uplink_clk``. The pad list check that ``make pad-list``
-runs finds every pad of run c3's final database in this order, on its port's
+runs finds every pad of run c4's final database in this order, on its port's
 net and with its port's direction.
 
 =====  ============================================================================================
@@ -83,7 +83,7 @@ function mode by a maximum delay of 7.5 ns alone, so they have no hold check
 there. The core clock row holds every path that ``core_clk`` captures.
 
 =======================  =========  =========  =========  ===========  ===========  ===========
-\                        \          Base, run c3          After the ECO             \
+\                        \          Base, run c4          After the ECO             \
 -----------------------  ---------  --------------------  ------------------------  -----------
 Interface                Check      Slow       Fast       Slow         Fast         Source
 =======================  =========  =========  =========  ===========  ===========  ===========
@@ -112,16 +112,17 @@ reset, shift mode        removal    0.813      0.127      not yet run  not yet r
 =======================  =========  =========  =========  ===========  ===========  ===========
 
 Slow is the corner slow_1p08V_125C and fast the corner fast_1p32V_m40C. The
-figures are from ``make port-timing RUN=c3``, which times each interface
+figures are from ``make port-timing RUN=c4``, which times each interface
 from or to its ports on the final database, one corner a session, here with
 the hand-off SPEF of each corner (the same extraction rules and corner
 scaling as the sign-off command). On run f18 the same target gave every
-figure within 1 ps of the command's own endpoint slacks, and on run c3 its
+figure within 1 ps of the command's own endpoint slacks, and on run c4 its
 core clock figures equal the command's worst slacks (+0.206 ns slow setup,
-+0.054 ns fast hold). The ECO columns are to be filled from the same target
-on the ECO run, which has not been built.
++0.054 ns fast hold). Run c4's four logs are line for line those of run c3.
+The ECO columns are to be filled from the same target on the ECO's final
+database, which has not been built.
 
-No port path misses on run c3, and neither does the core clock. The thinnest
+No port path misses on run c4, and neither does the core clock. The thinnest
 board margin is the uplink's setup at the slow corner, +0.228 ns on
 ``uplink_data[1]``.
 

@@ -73,11 +73,45 @@ started at -0.696 ns. Its last route leaves three ends short: -0.187,
 -0.050 and -0.028 ns, all ``answer_value`` bits of the register read. Hold is
 +0.620 ns slow and +0.120 ns fast.
 
+Detailed route
+--------------
+
+``make eco-reroute RUN=c3 THREADS=6`` took run I11's database, in which no
+signal net has a wire. The antenna step on the global routes found 38
+violations and left 18, and the detailed router then built every route from
+the guides, along the base's on 31,654 nets. Its passes read:
+
+=====  ==========  ==========================
+Pass   ECO         Base (run c4, eight threads)
+=====  ==========  ==========================
+0      25,308      18,638
+1      12,869      6,536
+2      10,884      6,180
+3      2,861       264
+4      2,113       0
+5      1,707
+6      1,151
+=====  ==========  ==========================
+
+The base's own route reached no violation in five passes, where the ECO's
+needs many more, and the reroute was still in its eighth pass when this
+record was written. Its cause was not found. One candidate is the mix of
+guides: the base's guides take no account of the ECO's nets, which the new
+routes of the north strip do. A reroute from the full route's guides on
+every net would tell.
+
+The cells against run c3's routed database, from eco/cells.tcl on run I11's
+insert database: 962 added (423 of the ECO netlist, 539 repair buffers), 119
+removed, 47 resized and 39 moved.
+
 What stays open
 ---------------
 
-The insert step's repair adds 422 buffers on the placement estimate and 117
-more in its rounds, and it resizes base cells that the legalization then
-moves. These moves count against the ``cells_moved`` goal of the ECO level.
+The detailed route, the final stage, the ECO level's sign-off and its
+hand-off views and port timing did not run to an end. The insert step's
+repair adds 422 buffers on the placement estimate and 117 more in its rounds,
+and it resizes base cells that the legalization then moves. These 39 moves
+count against the ``cells_moved`` goal of the ECO level, and the list of
+``[frozen]`` exceptions in signoff/seb_eco.toml is still run G's on run c2a.
 Why the router's later routes in one session stray was not found. The
 session split avoids it and was not traced into the router.

@@ -11,9 +11,9 @@ nine SRAM macros and a 133 MHz core clock.
 
 ![Routed chip, run c3](runs/c3-routed.png)
 
-The picture shows the final database of run c3: the pad ring, the west
-column of six two-port macros with the link strips beside it, the
-calibration pair against the east edge, the walk table, and the empty
+The picture shows the final database of run c3, which run c4 repeats: the
+pad ring, the west column of six two-port macros with the link strips beside
+it, the calibration pair against the east edge, the walk table, and the empty
 keep-out at the northeast corner. The signal routing (magenta) is densest in
 the channels between the macro pairs and over the clusterer east of the
 column.
@@ -26,52 +26,55 @@ floorplan step removes). The outline stays as frozen at RTL freeze, a core
 of 1,542.24 x 1,542.24 um and a die of 2,268.00 x 2,268.00 um, and the
 netlist fills the core to 53.2%.
 
-Run c3 is `make signoff RUN=c3 THREADS=8` from a clean clone of commit
-afa06fa, uninterrupted from synthesis to the sealed GDS, the scripted
-repairs on the routed database in three rounds included
-(runs/c3-clean-run.rst). Its sign-off verdict was `SIGNOFF FAIL seb (not
-signed off): 29 passed; failed: slack, record; not applicable: frozen,
-rebuilt, levels`. Both failures were bookkeeping. The slack group passed
-every item and failed only because signoff/pending still listed slow setup
-("nothing fails under the pending row seb:slack: remove the row"), and the
-record group failed on run c2a's recorded setup slack. The row is removed
-and runs/signoff.csv holds c3's slacks (`signoff run --only slack --record`
-on c3's database). The command then ran in full again on c3's final
-database from a clean clone of commit a8af209, which holds both changes, and
-gave `SIGNOFF PASS seb: 31 passed; not applicable: frozen, rebuilt, levels`
-(run c3b). The base chip is signed off on that run. The target itself has
-not yet given the pass in one go, since its own sign-off step judged the
-older pending list and record.
+The base chip (level `seb`) is signed off. Run c4 is `make signoff RUN=c4
+THREADS=8` from a clean clone of commit f12f196, uninterrupted from synthesis
+through the scripted repairs on the routed database to the sealed GDS, and
+its sign-off step gave `SIGNOFF PASS seb: 31 passed; not applicable: frozen,
+rebuilt, levels` (runs/c4-clean-run.rst). Every stage repeated run c3's
+figures, and the project's own checks passed except the floorplan check's
+SRAM pin distance, a pending item. The target then went on to the energy
+floor ECO with scripts that this work has since replaced, and that part was
+stopped, so the target itself did not reach its last line.
 
-The figures in the table are run c3's.
+The energy floor revision (level `seb_eco`) is not signed off. Its insert
+step now routes and repairs in sessions of its own on full global routes,
+and on run c3's database its changed ends read -0.187 ns on the global
+routes, three `answer_value` bits of the register read short
+(runs/eco-sessions.rst). The detailed route of that database from every
+net's guides was still running when this was written, at 1,151 violations
+after its seventh pass, so the ECO level has no database for the sign-off
+command yet. Release 1.0 is not named, since no single `make signoff` has yet
+built and signed off both levels.
+
+The figures in the table are run c4's.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, slow corner | 7.5 ns (133 MHz) | met, WNS +0.206 ns, TNS 0 | `signoff`, run c3 |
-| Setup, typical and fast corners | no negative slack | +0.636 ns typical, +0.840 ns fast | `signoff`, run c3 |
-| Hold, every corner, both modes | no negative slack | met, smallest +0.054 ns (fast), +0.124 ns (slow) | `signoff`, run c3 |
-| Uplink output setup and hold | 6 ns and 2 ns at the board | met, smallest setup slack +0.228 ns on `uplink_data[1]`, hold +4.503 ns (slow) | `make port-timing`, run c3 |
-| Link and downlink inputs | 1.0 to 4.5 ns and 2 to 9 ns | met, smallest slack +0.124 ns (link hold, slow) | `make port-timing`, run c3 |
-| Shift mode | timed at 20 MHz | met, setup +9.648 ns, hold +0.054 ns | `signoff`, run c3 |
-| core_clk tree | 2.25 ns latest, 0.25 ns skew (specification) | 2.377 to 3.497 ns, 1.119 ns skew, slow corner; the two latest are clusterer registers that the useful-skew step delays on purpose | `make clock-report`, run c3 |
-| Hits lost, sustained workload | 0 | 0 | `signoff` bench, run c3 |
-| Sustained throughput | at least 12.8 Mhits/s | 12.8 Mhits/s | `signoff` bench, run c3 |
-| Mutants, coverage | as the command's bars | passed | `signoff`, run c3 |
-| Gate-level simulation, equivalence | pass | passed | `signoff`, run c3 |
-| Static IR drop | 3% per rail | passed | `signoff`, run c3 |
-| Cells | about 30,000, ceiling 60,000 | 25,967 at synthesis (delay mapping) | run c3 |
-| Starting utilization | 54% over the whole core | 53.2% in the frozen outline | run c3 |
-| Keep-out, pads, macros, scan chains, SRAM pins | as planned | 17 of 18 floorplan checks pass; SRAM pins fail at 192.4 um of 100 | final database of run c3 |
-| Global routing overflow | none | 0 | run c3 |
-| Detailed routing violations | none | 0, routing group passed | `signoff`, run c3 |
-| Antennas | none | none | `signoff`, run c3 |
-| Slew, capacitance, fanout | Liberty's limits, fanout 8 | met | `signoff`, run c3 |
-| Clock pin slew | 150 ps at the typical corner | passed | `signoff`, run c3 |
-| DRC, density | kit rules, no waiver | passed; 848 Pad.fR markers where the kit's bond pad meets its I/O cell, noted and not counted by the command; density passed (Activ 39.62%) | `signoff` and `make finish`, run c3 |
-| LVS | clean | passed, 27 of 27 items | `signoff`, run c3 |
-| Die area | at most 5,143,824 um2 (locked goal) | 2,268.00 x 2,268.00 um, goals passed | `signoff`, run c3 |
-| Scan shift of the final netlist | every chain flushes | all checks pass, 2,278 flip-flops a chain | run c3 |
-| Four-state reset check | no unknown control output | passed, 530 checks | run c3 |
+| Core clock, slow corner | 7.5 ns (133 MHz) | met, WNS +0.206 ns, TNS 0 | `signoff`, run c4 |
+| Setup, typical and fast corners | no negative slack | +0.636 ns typical, +0.840 ns fast | `signoff`, run c4 |
+| Hold, every corner, both modes | no negative slack | met, smallest +0.054 ns (fast), +0.124 ns (slow) | `signoff`, run c4 |
+| Uplink output setup and hold | 6 ns and 2 ns at the board | met, smallest setup slack +0.228 ns on `uplink_data[1]`, hold +4.503 ns (slow) | `make port-timing`, run c4 |
+| Link and downlink inputs | 1.0 to 4.5 ns and 2 to 9 ns | met, smallest slack +0.124 ns (link hold, slow) | `make port-timing`, run c4 |
+| Shift mode | timed at 20 MHz | met, setup +9.648 ns, hold +0.054 ns | `signoff`, run c4 |
+| core_clk tree | 2.25 ns latest, 0.25 ns skew (specification) | 2.377 to 3.497 ns, 1.119 ns skew, slow corner; the two latest are clusterer registers that the useful-skew step delays on purpose | `make clock-report`, run c4 |
+| Hits lost, sustained workload | 0 | 0 | `signoff` bench, run c4 |
+| Sustained throughput | at least 12.8 Mhits/s | 12.8 Mhits/s | `signoff` bench, run c4 |
+| Mutants, coverage | as the command's bars | passed | `signoff`, run c4 |
+| Gate-level simulation, equivalence | pass | passed | `signoff`, run c4 |
+| Static IR drop | 3% per rail | passed | `signoff`, run c4 |
+| Cells | about 30,000, ceiling 60,000 | 25,967 at synthesis (delay mapping) | run c4 |
+| Starting utilization | 54% over the whole core | 53.2% in the frozen outline | run c4 |
+| Keep-out, pads, macros, scan chains, SRAM pins | as planned | 17 of 18 floorplan checks pass; SRAM pins fail at 192.4 um of 100 | final database of run c4 |
+| Global routing overflow | none | 0 | run c4 |
+| Detailed routing violations | none | 0, routing group passed | `signoff`, run c4 |
+| Antennas | none | none | `signoff`, run c4 |
+| Slew, capacitance, fanout | Liberty's limits, fanout 8 | met | `signoff`, run c4 |
+| Clock pin slew | 150 ps at the typical corner | passed | `signoff`, run c4 |
+| DRC, density | kit rules, no waiver | passed; 848 Pad.fR markers where the kit's bond pad meets its I/O cell, noted and not counted by the command; density passed (Activ 39.62%) | `signoff` and `make finish`, run c4 |
+| LVS | clean | passed, 27 of 27 items | `signoff`, run c4 |
+| Die area | at most 5,143,824 um2 (locked goal) | 2,268.00 x 2,268.00 um, goals passed | `signoff`, run c4 |
+| Scan shift of the final netlist | every chain flushes | all checks pass, 2,278 flip-flops a chain | run c4 |
+| Four-state reset check | no unknown control output | passed, 530 checks | run c4 |
 
 The open items with their figures stand in signoff/pending.
 
@@ -91,10 +94,10 @@ counts as signed off.
 | `make place RUN=NAME THREADS=8` | synthesis, outline, floorplan, power grid, scan stitching, placement and setup repair into `build/flow/NAME` |
 | `make cts`, `make global-route`, `make route`, `make finish` with `RUN=NAME` | clock tree and global routing, each followed by shift-mode hold repair, then detailed routing with antenna repair and filler, then the final database, the flow's GDS, seal ring, fill and the kit's density rules |
 | `make eco-route RUN=NAME` | the scripted repairs on the routed database in three rounds, each on a fresh extraction (slew and setup, useful skew, hold, shift-mode hold), then antenna diodes, detailed routes of the nets on new, resized and moved cells and the filler again, into `5_route.odb` |
-| `make signoff RUN=NAME THREADS=8` | everything from a clean checkout to the sealed GDS, the scripted repairs on the routed database included, then the `signoff` command, the scan shift simulation of the final netlist, the four-state reset check, skew and insertion delay per clock and corner, the floorplan check, the pad list by edge, the hand-off views, the board-side port timing, and the energy floor ECO with its own sign-off |
+| `make signoff RUN=NAME THREADS=8` | everything from a clean checkout to the sealed GDS, the scripted repairs on the routed database included, then the `signoff` command, the scan shift simulation of the final netlist, the four-state reset check, skew and insertion delay per clock and corner, the floorplan check, the pad list by edge, the hand-off views, the board-side port timing; the energy floor ECO starts from the base's routed database beside the base's finish and sign-off, with its own sign-off and checks |
 | `make handoff RUN=NAME` | the hand-off views of the final database: sealed GDS, LEF, netlist with and without supply pins, SPEF and a Liberty model at each corner, SDC of each mode |
 | `make port-timing RUN=NAME` | the worst setup and hold slack of each board interface per mode and corner |
-| `make eco RUN=NAME` | the energy floor revision as an ECO on a routed base run, into `build/flow/NAME_eco` (not yet complete, see below) |
+| `make eco RUN=NAME` | the energy floor revision as an ECO on a routed base run, into `build/flow/NAME_eco`: synthesis of the patched copy, insertion and placement repair, three repair rounds and the last route on full global routes, detailed routing and the final stage (not yet complete, see below) |
 | `make pad-list RUN=NAME` | the pad list by edge for the hand-off, checked against the planned ring |
 | `make timing RUN=NAME` | slow-corner timing of the placed database in both modes |
 | `make check-floorplan RUN=NAME` | the project's own check of utilization, keep-out, pads, macros, scan chains, supplies and layers |
@@ -124,10 +127,11 @@ each run that decided something.
 
 ## Open items
 
-Run c3 closes setup at every corner. Three rounds of the scripted repairs on
-the routed database, each on a fresh extraction and with the useful-skew
-step, took the clusterer's eviction flag from -1.626 ns to +0.206 ns worst
-slack over the chip, where run c2a's single round had left -0.749 ns.
+Runs c3 and c4 close setup at every corner. Three rounds of the scripted
+repairs on the routed database, each on a fresh extraction and with the
+useful-skew step, took the clusterer's eviction flag from -1.626 ns to
++0.206 ns worst slack over the chip, where run c2a's single round had left
+-0.749 ns.
 The floorplan check still finds the calibration bit-mask driver 160 to
 192 um from its pins. The cause is the full channel in front of the
 calibration pair, whose legalization after the global-route repair moves the
@@ -144,11 +148,17 @@ state the fault and the host's rule (design review R25), and the case stays
 in as `make -f flow/tests.mk walk-write-loss`, which fails.
 
 The energy floor revision has its plan, review, RTL and test patches in eco/
-(the bench passes with both patches). On run c2a's database the insert step
-now seeds the compare beside the walk queue that it drives, repairs twice on
-the global routes and routes the touched nets incrementally, and the new
-paths read +0.181 ns on the estimate (run H, runs/eco-reroute.rst). Its
-detailed reroute still does not converge. The first pass ends with about
-9,300 violations and the router stops with DRT-1231 (a pin without access
-point) at `_31876_/Y` in its second pass. The ECO level is not signed off,
-and the hand-off views exist for the base only.
+(the bench passes with both patches). On run c3's database the insert step's
+own global routes sent ECO nets up to 800 um round the full north strip, and
+base nets that gained loads kept guides that missed them. The step now writes
+the placed database and routes every net in full in a session of its own for
+each of three repair rounds and for the last route, and the base's guides go
+back on the nets that the ECO left as they were (runs/eco-sessions.rst). The
+changed ends then read -0.187 ns on the global routes, on three `answer_value`
+bits, where the old cone's removal took the base's wire buffers on 450 um read
+paths. The detailed route of that database needs many more passes than the
+base's own (25,308, 12,869, 10,884, 2,861, 2,113, 1,707 and 1,151
+violations after passes 0 to 6, where the base's own route had 264 left
+after pass 3 and none after pass 4).
+The ECO level is not signed off, its I/O columns in the integration notes
+are empty, and the hand-off views exist for the base only.
