@@ -81,24 +81,35 @@ signal net has a wire. The antenna step on the global routes found 38
 violations and left 18, and the detailed router then built every route from
 the guides, along the base's on 31,654 nets. Its passes read:
 
-=====  ==========  ==========================
-Pass   ECO         Base (run c4, eight threads)
-=====  ==========  ==========================
-0      25,308      18,638
-1      12,869      6,536
-2      10,884      6,180
-3      2,861       264
-4      2,113       0
+=====  ===============  ==================  ============================
+Pass   ECO, base guides  ECO, new guides     Base (run c4, eight threads)
+=====  ===============  ==================  ============================
+0      25,308           21,589              18,638
+1      12,869           9,597               6,536
+2      10,884           not reached         6,180
+3      2,861                                264
+4      2,113                                0
 5      1,707
 6      1,151
-=====  ==========  ==========================
+7      1,036
+8      602
+9      557
+=====  ===============  ==================  ============================
 
-The base's own route reached no violation in five passes, where the ECO's
-needs many more, and the reroute was still in its eighth pass when this
-record was written. Its cause was not found. One candidate is the mix of
-guides: the base's guides take no account of the ECO's nets, which the new
-routes of the north strip do. A reroute from the full route's guides on
-every net would tell.
+The base's own route reached no violation in five passes. The ECO's stopped
+at its tenth pass, the limit it shares with the base's repair rounds, with
+557 violations, and the reroute went on to its antenna rounds, which were
+still running when this record was written. So the ECO database is not
+routed clean.
+
+The mix of guides is one cause. The base's guides take no account of the
+ECO's nets, where the new routes of the north strip do. A trial took run
+I11's third-round database through the last route without putting the base's
+guides back, so that every net kept the full route's guides, and rerouted it
+at six threads beside the first. Its first two passes ended with 21,589 and
+9,597 violations, 15 and 25 percent fewer than with the base's guides, and
+the trial was stopped with the session. Neither way reaches the base's pace, and the
+ECO's 962 added cells in the full north strip are the likely rest.
 
 The cells against run c3's routed database, from eco/cells.tcl on run I11's
 insert database: 962 added (423 of the ECO netlist, 539 repair buffers), 119
@@ -107,8 +118,8 @@ removed, 47 resized and 39 moved.
 What stays open
 ---------------
 
-The detailed route, the final stage, the ECO level's sign-off and its
-hand-off views and port timing did not run to an end. The insert step's
+The detailed route did not end clean, and the final stage, the ECO level's
+sign-off and its hand-off views and port timing did not run. The insert step's
 repair adds 422 buffers on the placement estimate and 117 more in its rounds,
 and it resizes base cells that the legalization then moves. These 39 moves
 count against the ``cells_moved`` goal of the ECO level, and the list of

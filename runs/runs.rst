@@ -49,7 +49,7 @@ c3b     a8af209  sign-off    +0.206    0.000     +0.054     0         0        8
 pl1     afa06fa  global rt.  -1.001    -6.578    -0.033     not read  not run  not read    c2a's clock tree, cells at the SRAM pins held in legalization
 pl2     afa06fa  global rt.  -1.770    -10.166   +0.074     not read  not run  not read    as pl1, with a buffer at each SRAM input pin whose driver is far
 c4      f12f196  sign-off    +0.206    0.000     +0.054     0         0        859,520     make signoff from a clean clone in one go: SIGNOFF PASS seb
-c3_eco  28bb297  ECO insert  -0.187    -0.265    +0.120     0         1,151    not read    energy floor ECO on c3's database, routes and repairs in sessions of their own
+c3_eco  28bb297  ECO insert  -0.187    -0.265    +0.120     0         557      not read    energy floor ECO on c3's database, routes and repairs in sessions of their own
 ======  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
 
 Runs f2 to f14 give slack after the clock tree (slow setup, fast hold, placement
@@ -92,10 +92,10 @@ sign-off command's figures on its final database (record ``c3-clean-run``).
 Run c4 gives the same figures from the command inside ``make
 signoff`` (record ``c4-clean-run``). Run c3_eco gives the ECO's changed ends
 on the global routes of its last insert session (slow setup, fast hold), and
-its DRC count the detailed router's after its seventh pass, with the
-router still running (record ``eco-sessions``). Runs pl1 and
-pl2 give the global-route stage's own report on c2a's clock tree, with the
-working-tree change of ``runs/pl2-pin-cells.patch`` (record ``pl-pin-cells``).
+its DRC count the detailed router's after its tenth and last pass (record
+``eco-sessions``). Runs pl1 and pl2 give the global-route stage's own report
+on c2a's clock tree, with the working-tree change of
+``runs/pl2-pin-cells.patch`` (record ``pl-pin-cells``).
 
 Run p2 was p3 without the supply connection after repair. Its floorplan check
 found 11,074 open supply pins on the buffers that placement and repair had

@@ -41,9 +41,8 @@ step now routes and repairs in sessions of its own on full global routes,
 and on run c3's database its changed ends read -0.187 ns on the global
 routes, three `answer_value` bits of the register read short
 (runs/eco-sessions.rst). The detailed route of that database from every
-net's guides was still running when this was written, at 1,151 violations
-after its seventh pass, so the ECO level has no database for the sign-off
-command yet. Release 1.0 is not named, since no single `make signoff` has yet
+net's guides stopped at its pass limit with 557 violations, so the ECO level
+has no clean database for the sign-off command yet. Release 1.0 is not named, since no single `make signoff` has yet
 built and signed off both levels.
 
 The figures in the table are run c4's.
@@ -94,7 +93,7 @@ counts as signed off.
 | `make place RUN=NAME THREADS=8` | synthesis, outline, floorplan, power grid, scan stitching, placement and setup repair into `build/flow/NAME` |
 | `make cts`, `make global-route`, `make route`, `make finish` with `RUN=NAME` | clock tree and global routing, each followed by shift-mode hold repair, then detailed routing with antenna repair and filler, then the final database, the flow's GDS, seal ring, fill and the kit's density rules |
 | `make eco-route RUN=NAME` | the scripted repairs on the routed database in three rounds, each on a fresh extraction (slew and setup, useful skew, hold, shift-mode hold), then antenna diodes, detailed routes of the nets on new, resized and moved cells and the filler again, into `5_route.odb` |
-| `make signoff RUN=NAME THREADS=8` | everything from a clean checkout to the sealed GDS, the scripted repairs on the routed database included, then the `signoff` command, the scan shift simulation of the final netlist, the four-state reset check, skew and insertion delay per clock and corner, the floorplan check, the pad list by edge, the hand-off views, the board-side port timing; the energy floor ECO starts from the base's routed database beside the base's finish and sign-off, with its own sign-off and checks |
+| `make signoff RUN=NAME THREADS=8` | everything from a clean checkout to the sealed GDS, the scripted repairs on the routed database included, then the `signoff` command, the scan shift simulation of the final netlist, the four-state reset check, skew and insertion delay per clock and corner, the floorplan check, the pad list by edge, the hand-off views and the board-side port timing. The energy floor ECO starts from the base's routed database beside the base's finish and sign-off, with its own sign-off and checks |
 | `make handoff RUN=NAME` | the hand-off views of the final database: sealed GDS, LEF, netlist with and without supply pins, SPEF and a Liberty model at each corner, SDC of each mode |
 | `make port-timing RUN=NAME` | the worst setup and hold slack of each board interface per mode and corner |
 | `make eco RUN=NAME` | the energy floor revision as an ECO on a routed base run, into `build/flow/NAME_eco`: synthesis of the patched copy, insertion and placement repair, three repair rounds and the last route on full global routes, detailed routing and the final stage (not yet complete, see below) |
@@ -156,9 +155,10 @@ each of three repair rounds and for the last route, and the base's guides go
 back on the nets that the ECO left as they were (runs/eco-sessions.rst). The
 changed ends then read -0.187 ns on the global routes, on three `answer_value`
 bits, where the old cone's removal took the base's wire buffers on 450 um read
-paths. The detailed route of that database needs many more passes than the
-base's own (25,308, 12,869, 10,884, 2,861, 2,113, 1,707 and 1,151
-violations after passes 0 to 6, where the base's own route had 264 left
-after pass 3 and none after pass 4).
+paths. The detailed route of that database converges far more slowly than
+the base's own. It ended its ten passes with 557 violations, where the
+base's route had none after its fifth. Routing every net along the full
+route's guides instead of the base's took 15 and 25 percent off the first
+two passes' counts.
 The ECO level is not signed off, its I/O columns in the integration notes
 are empty, and the hand-off views exist for the base only.
