@@ -74,16 +74,21 @@ report_worst_slack -min -digits 3
 report_tns -max -digits 3
 report_tns -min -digits 3
 
-# Base guides on the nets that the ECO left as they were
-# The detailed router then routes those nets along the base's guides, so that their
-# wires and timing stay close to the base's. A net keeps the new route where its pins
-# or their cells' places differ from the base's, and where the base's guides miss one
-# of its pins, as on nets that the base's own repairs on the routed database changed.
+# Base wires and guides on the nets that the ECO left as they were
+# Every round above routed without wires, so a net that the ECO left as it was takes
+# its detailed route back from the base's database. The detailed router keeps such
+# routes in its first passes and routes only the nets without one. Without them on run
+# c3's ECO it routed the whole chip again, from 25,308 violations after its first pass to
+# 557 after its tenth. A net keeps the new global route where its pins or their cells'
+# places or masters differ from the base's. It keeps the base's wire but the new guides
+# where the base's guides miss one of its pins, as on nets that the base's own repairs
+# on the routed database changed.
 proc pin_places {net} {
   set places {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend places [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation]]
+    lappend places [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] \
+      [$inst getOrient] [[$inst getMaster] getName]]
   }
   foreach bterm [$net getBTerms] {
     lappend places [list [$bterm getName]]
@@ -117,13 +122,25 @@ odb::read_db $base_db $::env(ECO_BASE_ODB)
 set base_block [[$base_db getChip] getBlock]
 set tech [[ord::get_db] getTech]
 set kept 0
+set wires 0
 set base_nets 0
 foreach base_net [$base_block getNets] {
   if {[$base_net isSpecial] || ![llength [$base_net getGuides]]} continue
   incr base_nets
   set net [$block findNet [$base_net getName]]
   if {$net eq "NULL" || [dict exists $::touched_nets $net]} continue
-  if {[pin_places $net] ne [pin_places $base_net] || ![guides_cover $base_net]} continue
+  if {[pin_places $net] ne [pin_places $base_net]} continue
+
+  # Base wire
+  # The copy gave the same DEF routes as the base on all 37,817 nets of run c3's ECO.
+  if {[$base_net getWire] ne "NULL"} {
+    set wire [odb::dbWire_create $net]
+    $wire append [$base_net getWire]
+    incr wires
+  }
+  if {![guides_cover $base_net]} continue
+
+  # Base guides
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide
   }
@@ -141,7 +158,7 @@ foreach base_net [$base_block getNets] {
   }
   incr kept
 }
-puts "Nets with the base's guides: $kept of $base_nets"
+puts "Nets with the base's guides: $kept of $base_nets, with the base's wires: $wires"
 
 write_state $::env(ECO_STATE_OUT)
 write_db $::env(ECO_OUT)
