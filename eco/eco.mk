@@ -79,7 +79,7 @@ eco-insert:
 	ECO_ROUND=final ECO_IN=$(ECO_STEP_ODB)_round_3.odb ECO_STATE=$(ECO_STEP_ODB)_round_3_state.tcl \
 	  ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_OUT=$(ECO_STEP_ODB)_insert.odb ECO_STATE_OUT=$(ECO_STEP_ODB)_insert_state.tcl \
 	  $(ECO_ROUTE) > $(ECO_LOG_DIR)/5_4_eco_route.log
-	grep -h -E "^(ECO|Held|Repair cells|Wires|Nets with|  (slow|fast|.*beyond))" \
+	grep -h -E "^(ECO|Held|Repair cells|Wires|Nets with|Base cells|  (slow|fast|.*beyond))" \
 	  $(ECO_LOG_DIR)/5_4_eco_round_*.log $(ECO_LOG_DIR)/5_4_eco_route.log
 
 # Antenna diodes, detailed routes of the changed nets and filler, by the base's

@@ -160,5 +160,20 @@ foreach base_net [$base_block getNets] {
 }
 puts "Nets with the base's guides: $kept of $base_nets, with the base's wires: $wires"
 
+# Base cells locked
+# The reroute step legalizes its antenna diodes with the flow's detailed placement, which
+# would move base cells beside them.
+set created_names [dict create]
+foreach inst $::created {
+  dict set created_names [$inst getName] 1
+}
+set locked 0
+foreach inst [$block getInsts] {
+  if {[dict exists $created_names [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  incr locked
+}
+puts "Base cells locked: $locked"
+
 write_state $::env(ECO_STATE_OUT)
 write_db $::env(ECO_OUT)
