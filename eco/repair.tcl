@@ -44,6 +44,15 @@ proc legalize {title {held {}}} {
     dict set seeds $inst [$inst getLocation]
   }
   lock_base $held
+
+  # One site of padding on each side of the ECO cells
+  # On run c3's ECO the north strip filled with 962 added cells, and its detailed route
+  # kept thousands of Metal2 shorts there after the base's own route had none.
+  foreach inst $::created {
+    if {![dict exists $held $inst]} {
+      dpl::set_padding_inst $inst 1 1
+    }
+  }
   detailed_placement
   unlock_base
   check_placement -verbose
