@@ -44,15 +44,6 @@ proc legalize {title {held {}}} {
     dict set seeds $inst [$inst getLocation]
   }
   lock_base $held
-
-  # One site of padding on each side of the ECO cells
-  # On run c3's ECO the north strip filled with 962 added cells, and its detailed route
-  # kept thousands of Metal2 shorts there after the base's own route had none.
-  foreach inst $::created {
-    if {![dict exists $held $inst]} {
-      dpl::set_padding_inst $inst 1 1
-    }
-  }
   detailed_placement
   unlock_base
   check_placement -verbose
@@ -267,7 +258,7 @@ proc repair_eco {margin slew args} {
     dict set created_names [$inst getName] 1
   }
   set repair_cells 0
-  set resized_base {}
+  set resized 0
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name]} {
@@ -279,99 +270,13 @@ proc repair_eco {margin slew args} {
         }
       }
     } elseif {[[$inst getMaster] getName] ne [dict get $masters $name] && ![dict exists $created_names $name]} {
-      lappend resized_base $inst
-    }
-  }
-
-  # Resized base cells stay where they are
-  # A base cell that repair resized keeps its new size only where that fits in its
-  # place, and takes its old size back elsewhere, so that no base cell moves. On run c3's
-  # ECO legalization moved 39 of the 47 base cells that repair had resized.
-  # The other resized cells count at their old size until their own turn.
-  set movable [dict create]
-  foreach inst $::created {
-    dict set movable $inst 1
-  }
-  set old_masters [dict create]
-  foreach inst $resized_base {
-    dict set old_masters $inst [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
-  }
-  set bins [place_bins $movable $old_masters]
-  set resized 0
-  set restored 0
-  foreach inst $resized_base {
-    if {[fits_in_place $inst $bins]} {
+      lappend ::created $inst
       incr resized
-    } else {
-      $inst swapMaster [dict get $old_masters $inst]
-      incr restored
     }
-    bin_add bins $inst [$inst getMaster]
   }
-  puts "Repair cells: $repair_cells, base cells resized in place: $resized, given their old size back: $restored"
+  puts "Repair cells: $repair_cells, base cells resized: $resized"
   legalize "after repair"
   global_connect
-}
-
-# Placed cells by 20 um bins, for the fit of resized base cells
-set bin_size 20
-proc bin_box {bins_name name x0 y0 x1 y1} {
-  upvar $bins_name bins
-  set step [expr {$::bin_size * $::units}]
-  for {set x [expr {$x0 / $step}]} {$x <= $x1 / $step} {incr x} {
-    for {set y [expr {$y0 / $step}]} {$y <= $y1 / $step} {incr y} {
-      dict lappend bins "$x $y" [list $name $x0 $y0 $x1 $y1]
-    }
-  }
-}
-
-proc bin_add {bins_name inst master} {
-  upvar $bins_name bins
-  lassign [$inst getLocation] x y
-  bin_box bins [$inst getName] $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]
-}
-
-proc place_bins {movable old_masters} {
-  set bins [dict create]
-  foreach inst [$::block getInsts] {
-    if {[dict exists $movable $inst] || [$inst getPlacementStatus] eq "NONE"} continue
-    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
-    if {[dict exists $old_masters $inst]} {
-      bin_add bins $inst [dict get $old_masters $inst]
-    } else {
-      set box [$inst getBBox]
-      bin_box bins [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }
-  }
-  foreach blockage [$::block getBlockages] {
-    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
-    set box [$blockage getBBox]
-    bin_box bins "" [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }
-  return $bins
-}
-
-proc fits_in_place {inst bins} {
-  set box [$inst getBBox]
-  set core [$::block getCoreArea]
-  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
-    return 0
-  }
-  set name [$inst getName]
-  set step [expr {$::bin_size * $::units}]
-  for {set x [expr {[$box xMin] / $step}]} {$x <= [$box xMax] / $step} {incr x} {
-    for {set y [expr {[$box yMin] / $step}]} {$y <= [$box yMax] / $step} {incr y} {
-      if {![dict exists $bins "$x $y"]} continue
-      foreach other [dict get $bins "$x $y"] {
-        lassign $other other_name x0 y0 x1 y1
-        if {$other_name eq $name} continue
-        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
-          return 0
-        }
-      }
-    }
-  }
-  return 1
 }
 
 # ECO cells and ends for the next session

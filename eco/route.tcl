@@ -117,39 +117,12 @@ proc guides_cover {net} {
   return 1
 }
 
-# Area of the ECO cells, by 20 um bins and one bin round them
-set eco_bins [dict create]
-set eco_step [expr {20 * $units}]
-foreach inst $::created {
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $eco_step - 1}]} {$x <= [$box xMax] / $eco_step + 1} {incr x} {
-    for {set y [expr {[$box yMin] / $eco_step - 1}]} {$y <= [$box yMax] / $eco_step + 1} {incr y} {
-      dict set eco_bins "$x $y" 1
-    }
-  }
-}
-
-proc in_eco_area {net} {
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    for {set x [expr {[$box xMin] / $::eco_step}]} {$x <= [$box xMax] / $::eco_step} {incr x} {
-      for {set y [expr {[$box yMin] / $::eco_step}]} {$y <= [$box yMax] / $::eco_step} {incr y} {
-        if {[dict exists $::eco_bins "$x $y"]} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
 set base_db [odb::dbDatabase_create]
 odb::read_db $base_db $::env(ECO_BASE_ODB)
 set base_block [[$base_db getChip] getBlock]
 set tech [[ord::get_db] getTech]
 set kept 0
 set wires 0
-set rerouted 0
 set base_nets 0
 foreach base_net [$base_block getNets] {
   if {[$base_net isSpecial] || ![llength [$base_net getGuides]]} continue
@@ -158,15 +131,8 @@ foreach base_net [$base_block getNets] {
   if {$net eq "NULL" || [dict exists $::touched_nets $net]} continue
   if {[pin_places $net] ne [pin_places $base_net]} continue
 
-  # Base wire, away from the ECO cells
-  # Within 20 um of the ECO cells the net is routed again with the new ones. With every
-  # unchanged net's wire kept, the router's first three passes, which keep such wires,
-  # ended at 12,676, 7,111 and 6,797 violations on run c3's ECO. The copy gave the same
-  # DEF routes as the base on all 37,817 nets there.
-  if {[in_eco_area $base_net]} {
-    incr rerouted
-    continue
-  }
+  # Base wire
+  # The copy gave the same DEF routes as the base on all 37,817 nets of run c3's ECO.
   if {[$base_net getWire] ne "NULL"} {
     set wire [odb::dbWire_create $net]
     $wire append [$base_net getWire]
@@ -192,7 +158,7 @@ foreach base_net [$base_block getNets] {
   }
   incr kept
 }
-puts "Nets with the base's guides: $kept of $base_nets, with the base's wires: $wires, routed again beside the ECO cells: $rerouted"
+puts "Nets with the base's guides: $kept of $base_nets, with the base's wires: $wires"
 
 # Base cells locked
 # The reroute step legalizes its antenna diodes with the flow's detailed placement, which
