@@ -150,7 +150,10 @@ proc report_ends {title} {
 # that stops leaves what it did so far, and the slack is judged as it is. Repair cells
 # and resized cells join the created list and are legalized like the ECO cells. Cells
 # are told by name, since a new cell can take the handle of one that repair removed.
-set eco_wire_length 150
+set eco_wire_length 300
+if {[info exists ::env(ECO_WIRE_LENGTH)]} {
+  set eco_wire_length $::env(ECO_WIRE_LENGTH)
+}
 proc repair_eco {margin slew args} {
   set new [dict create]
   foreach inst $::created {
@@ -190,7 +193,10 @@ proc repair_eco {margin slew args} {
   # while the incremental routing is open. The old cone's removal also takes the base's
   # wire buffers on the long read paths of the register block, and the patch gates that
   # replace them drove up to 0.14 pF over 450 um, so the ECO's nets are buffered beyond
-  # 150 um: on run c3's ECO the first round then started at -1.79 ns, against -2.38 ns.
+  # 300 um: on run c3's ECO the first round then started at -1.78 ns, against -2.38 ns
+  # without it. Buffering beyond 150 um started there too but added 422 buffers against
+  # 156, and left 1,010 ECO cells in the register block's corner against 698, where the
+  # detailed router kept 3,037 of its 3,077 violations after five passes.
   if {$slew} {
     set drivers [dict create]
     foreach inst $::created {

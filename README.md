@@ -36,14 +36,16 @@ SRAM pin distance, a pending item. The target then went on to the energy
 floor ECO with scripts that this work has since replaced, and that part was
 stopped, so the target itself did not reach its last line.
 
-The energy floor revision (level `seb_eco`) is not signed off. Its insert
-step now routes and repairs in sessions of its own on full global routes,
-and on run c3's database its changed ends read -0.187 ns on the global
-routes, three `answer_value` bits of the register read short
-(runs/eco-sessions.rst). The detailed route of that database from every
-net's guides stopped at its pass limit with 557 violations, so the ECO level
-has no clean database for the sign-off command yet. Release 1.0 is not named, since no single `make signoff` has yet
-built and signed off both levels.
+The energy floor revision (level `seb_eco`) is not signed off, and release
+1.0 is not named, since no single `make signoff` has yet built and signed off
+both levels. On run c3's database the ECO's insert step leaves its changed
+ends at -0.187 ns on the global routes, three `answer_value` bits of the
+register read short (runs/eco-sessions.rst). Its last route session now puts
+the base's wires back on the 37,460 nets that the ECO left as they were, which
+halved the detailed router's violations in its first passes, but the route
+still converges far more slowly than the base's, in the ECO's own area
+(runs/eco-routes.rst). The ECO level has no clean database for the sign-off
+command yet.
 
 The figures in the table are run c4's.
 
@@ -147,18 +149,24 @@ state the fault and the host's rule (design review R25), and the case stays
 in as `make -f flow/tests.mk walk-write-loss`, which fails.
 
 The energy floor revision has its plan, review, RTL and test patches in eco/
-(the bench passes with both patches). On run c3's database the insert step's
-own global routes sent ECO nets up to 800 um round the full north strip, and
-base nets that gained loads kept guides that missed them. The step now writes
-the placed database and routes every net in full in a session of its own for
-each of three repair rounds and for the last route, and the base's guides go
-back on the nets that the ECO left as they were (runs/eco-sessions.rst). The
-changed ends then read -0.187 ns on the global routes, on three `answer_value`
-bits, where the old cone's removal took the base's wire buffers on 450 um read
-paths. The detailed route of that database converges far more slowly than
-the base's own. It ended its ten passes with 557 violations, where the
-base's route had none after its fifth. Routing every net along the full
-route's guides instead of the base's took 15 and 25 percent off the first
-two passes' counts.
-The ECO level is not signed off, its I/O columns in the integration notes
-are empty, and the hand-off views exist for the base only.
+(the bench passes with both patches). On run c3's database the insert step
+writes the placed database and routes every net in full in a session of its
+own for each of three repair rounds and for the last route
+(runs/eco-sessions.rst). The changed ends then read -0.187 ns on the global
+routes, on three `answer_value` bits, where the old cone's removal took the
+base's wire buffers on 450 um read paths. Those sessions left the database
+without any wire, so the detailed router built the whole chip again. The last
+session now appends the base's wire to every net that the ECO left as it was,
+and the router's first four passes then read 12,676, 7,111, 6,797 and 3,442
+violations, against 25,308, 12,869, 10,884 and 2,861 without them
+(runs/eco-routes.rst). Its slow passes are those of the ECO's own area. The
+ECO's 1,010 cells of 12,331 um2, 564 of them repair buffers and inverters,
+fill the 50 um squares that hold most of them to 81 to 98 percent of their
+area, against 66 to 87 percent in the base, while the reserved region holds
+about 11,000 um2. Padding the ECO cells, routing the nets within
+20 um of them again, and giving resized base cells their old size back were
+each tried and taken out again, since they cost 1.5 to 4 ns at the changed
+ends or broke the route. The 39 base cells that legalization moves after their
+resize fail the ECO level's `cells_moved` goal. The ECO level is not signed
+off, its I/O columns in the integration notes are empty, and the hand-off
+views exist for the base only.
