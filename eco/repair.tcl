@@ -195,8 +195,8 @@ proc repair_eco {margin slew args} {
   # replace them drove up to 0.14 pF over 450 um, so the ECO's nets are buffered beyond
   # 300 um: on run c3's ECO the first round then started at -1.78 ns, against -2.38 ns
   # without it. Buffering beyond 150 um started there too but added 422 buffers against
-  # 156, and left 1,010 ECO cells in the register block's corner against 698, where the
-  # detailed router kept 3,037 of its 3,077 violations after five passes.
+  # 156, and left 1,010 ECO cells against 698. Its route kept 3,037 of its 3,077
+  # violations after five passes in one 200 um square of the north strip.
   if {$slew} {
     set drivers [dict create]
     foreach inst $::created {

@@ -92,12 +92,53 @@ ECO cells (27 to 40 each), cells cover 81 to 98 percent of the area, where the
 base covered 66 to 87 percent of the same squares. These shares count each
 cell in the square of its centre.
 
+Where the violations lie
+------------------------
+
+Run W5 repeated W1 with the committed scripts (commit fdf9070) and gave the
+same counts pass for pass. Run W6 is the same route stopped after its fifth
+pass, with the router's marker report, at six threads. Its passes read
+12,676, 7,111, 6,797, 3,442 and 3,077, the fifth taking 33 minutes, most of
+them in its last tenth. Of the 3,077 markers::
+
+    Short 2,311   Metal Spacing 699   Off Grid 20   Min Area 16   Cut Short 12
+    Metal2 1,681  Metal3 695  Metal4 397  Metal5 261  Metal1 20  Via2 19
+
+3,037 lie in the square from (1,100, 1,700) to (1,300, 1,900) um, and 1,595
+of those in its northwest quarter. The square is the part of the north strip
+where the ECO's cells crowd most (previous section). The nets with the most
+markers are base nets and ECO nets alike, 48 to 72 markers each.
+
+Fewer repair buffers
+--------------------
+
+Run W7 (folder c3x_eco) is run I11's insert step with the ECO's own nets
+buffered beyond 300 um instead of 150 um. Its placement repair added 156
+buffers against 422, and its rounds 80 more:
+
+============================  ==========  ==========
+Figure                        I11 (150)   W7 (300)
+============================  ==========  ==========
+Repair cells, placement       422         156
+ECO cells after the rounds    1,010       698
+Area of the ECO cells (um2)   12,331      9,513
+Round 1 start (ns)            -1.787      -1.777
+Round 3 start (ns)            -0.696      -0.296
+Last route (ns)               -0.187      -0.177
+Hold, slow and fast (ns)      +0.620      +0.591
+                              +0.120      +0.191
+============================  ==========  ==========
+
+The 13 squares of 50 um with the most of W7's ECO cells are covered to 81 to
+105 percent, with at most 35 ECO cells each, against 40. Buffering beyond
+300 um is now the default (commit 00ee15c). W7's detailed route was started
+at twelve threads and had not ended when this record was written.
+
 Open
 ----
 
 The detailed route of the ECO still converges far more slowly than the
-base's, now in the ECO's own area. Where its last violations lie is read from
-runs W5 and W6 below. No ECO database was routed clean, so the ECO's final
+base's, in one square of the north strip. No ECO database was routed clean, so the ECO's final
 stage, sign-off and own checks did not run on a real ECO database. A stand-in
 ECO run (run zz_eco, run c3's own routed database in the ECO's place) went
 through ``make eco-finish`` and the ECO level's scan shift, pad list, hand-off
