@@ -130,9 +130,21 @@ Hold, slow and fast (ns)      +0.620      +0.591
 ============================  ==========  ==========
 
 The 13 squares of 50 um with the most of W7's ECO cells are covered to 81 to
-105 percent, with at most 35 ECO cells each, against 40. Buffering beyond
-300 um is now the default (commit 00ee15c). W7's detailed route was started
-at twelve threads and had not ended when this record was written.
+105 percent, with at most 35 ECO cells each, against 40. Against run c3's
+routed database, eco/cells.tcl on W7's insert database counts 660 cells added
+(375 of the ECO netlist's cones, 48 registers, one copied clock leaf driver
+and 236 repair buffers), 119 removed, 38 resized and 36 moved. The moves are
+base cells that repair resized and legalization moved, and they fail the
+``cells_moved`` goal. Buffering beyond 300 um is now the default (commit
+00ee15c).
+
+W7's detailed route ran at twelve threads. Its first pass stopped at 90
+percent with 7,376 violations, where W1 stood at 8,409, on a scan flip-flop's
+pin without an access point (DRT-1231 on ``u_regs`` counter value 13 of
+counter 2). The reroute step then destroyed that net's wire and started the
+router again, as it does for this error, and the second start counts the
+first one's markers too. Its later passes had not ended when this record was
+written.
 
 Open
 ----

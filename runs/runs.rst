@@ -10,47 +10,49 @@ Area is the standard-cell area of the database without the macros. Run r1's
 slack is after the clock tree (slow setup, fast hold, one corner a session), and
 its overflow is that of global routing.
 
-======  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
-Run     RTL      Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)  Change
-======  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
-base    ad11257  placed      -1.243    -727.5    -0.527     not run   not run  736,091     first placement, NUM_CLUSTERS 8
-p1      781a1d0  placed      -1.154    -363.7    not read   not run   not run  713,438     reorder predecodes, NUM_CLUSTERS 6
-p3      8208f8a  placed      -0.029    -0.1      +0.017     not run   not run  716,258     setup repair after placement, supplies joined
-ci      878c3c0  placed      -0.029    -0.1      +0.017     not run   not run  716,258     fresh clone, database identical to p3
-r1      4198edd  clock tree  -0.046    -0.046    +0.045     255,609   not run  808,000     tree met within 46 ps; global route overflows at the SRAM column
-f2      50570ca  clock tree  -0.005    -0.005    +0.049     stopped   not run  not read    link and register strips beside the pads; stopped at 30 passes
-f4      d9ee66a  detail rt.  -0.155    -0.225    +0.051     4,564     19,177   not read    clusterer spread, lower reserve; detailed routing stalled
-f6      20b160f  detail rt.  +0.004    0.000     +0.078     1,132     stopped  814,731     occupancy, merge and calibration held; Metal2 reserve 0.3
-f11     5bcf16c  detail rt.  -1.469    -10.441   +0.061     91        31,062   816,669     calibration pair at the east edge (R17); rebuffer chain on a counter
-f12     a4d2f36  detail rt.  -0.020    -0.032    -0.122     71        16,021   818,260     counter events registered; walk table clock late
-f13     8624af3  detail rt.  -0.014    -0.014    +0.018     68        15,792   815,921     a leaf buffer for each SRAM clock pin
-f13b    3a467a1  sign-off    -4.936    -2310     -0.258     863       2,095    815,921     f13 with the Metal2 reserve at 0.45, router cut after five passes
-f14     bd9cf01  clock tree  -0.668    -2.468    +0.049     1,046     not run  820,098     one site of cell padding; logic spilled into the link strips
-f15a    4b5f41c  detail rt.  -0.003    -0.003    +0.043     0         0        not read    scan chains in band order; no repair after global routing
-f15     c487f72  sign-off    -1.289    -11.402   -0.096     0         0        821,107     f15a with repair at global routing; router clean in five passes
-f17     971ce3d  sign-off    -0.874    -20.94    -0.026     0         0        841,407     f15's placement; trunk clock registers, shift hold, calibrated RC, diodes after routing
-f18     be3542f  sign-off    -1.279    -46.54    -0.045     0         0        not read    f17's tree; 0.75 ns slew repair, shift hold after routing, repair without buffering
-g1      6835595  placed      +0.098    0.000     +0.017     not run   not run  732,856     counters with registered carries, area script of ABC (for comparison)
-g2      6835595  placed      +0.233    0.000     +0.008     not run   not run  723,626     the same RTL with the delay script of ABC
-g3      3f1173c  clock tree  -0.171    -0.563    +0.041     not run   not run  728,306     delay script, cells and buffers at the SRAM pins; tree as ct1b
-g3b     3f1173c  global rt.  +0.053    0.000     +0.101     0         not run  not read    g3 with buffers every 400 um and no dummy loads in the tree
-s1n     1b1e490  sign-off    -1.626    -3.57     -0.114     0         0        858,864     make signoff from a clean clone, finished without the ECO stage
-s1      1b1e490  sign-off    -0.185    -0.93     -0.125     0         0        not read    s1 with the ECO stage completed by hand (commit fc82189); 12 antenna nets
-s1e     1b1e490  sign-off    -0.301    -1.07     -0.126     0         0        not read    s1's ECO stage again with antenna rounds (commit 8e95541); antennas pass
-c1      3922d1d  clock tree  -2.672    -9.910    +0.101     not run   not run  not read    a buffer at every shared SRAM input pin; channel full, stopped
-s1y     3922d1d  ECO trial   -0.465    -0.759    +0.054     0         0        not read    s1's routed database, ECO on the extraction, unchanged cells locked
-s1z     857c5e2  ECO trial   -0.908    -1.604    not read   0         0        not read    as s1y with slew repair and 0.2 ns setup margin
-q3      857c5e2  clock tree  -0.422    -53.944   +0.100     not run   not run  not read    soft blockage over the calibration channel (working tree)
-c2      857c5e2  ECO stage   -0.749    -1.822    +0.050     0         0        not read    make signoff from a clean clone, ECO stage from 72e918f, left running
-c2a     857c5e2  sign-off    -0.749    -1.822    +0.050     0         0        not read    c2's first ECO round, finished by hand
-c2b     790a030  ECO trial   -0.189    -0.189    -0.341     0         0        not read    c2a's routed database with the useful-skew step, before hold repair
-c3      afa06fa  sign-off    +0.206    0.000     +0.054     0         0        859,520     make signoff from a clean clone, uninterrupted; three ECO rounds with useful skew
-c3b     a8af209  sign-off    +0.206    0.000     +0.054     0         0        859,520     the command again on c3's database with c3's pending list and record: SIGNOFF PASS
-pl1     afa06fa  global rt.  -1.001    -6.578    -0.033     not read  not run  not read    c2a's clock tree, cells at the SRAM pins held in legalization
-pl2     afa06fa  global rt.  -1.770    -10.166   +0.074     not read  not run  not read    as pl1, with a buffer at each SRAM input pin whose driver is far
-c4      f12f196  sign-off    +0.206    0.000     +0.054     0         0        859,520     make signoff from a clean clone in one go: SIGNOFF PASS seb
-c3_eco  28bb297  ECO insert  -0.187    -0.265    +0.120     0         557      not read    energy floor ECO on c3's database, routes and repairs in sessions of their own
-======  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
+=======  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
+Run      RTL      Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)  Change
+=======  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
+base     ad11257  placed      -1.243    -727.5    -0.527     not run   not run  736,091     first placement, NUM_CLUSTERS 8
+p1       781a1d0  placed      -1.154    -363.7    not read   not run   not run  713,438     reorder predecodes, NUM_CLUSTERS 6
+p3       8208f8a  placed      -0.029    -0.1      +0.017     not run   not run  716,258     setup repair after placement, supplies joined
+ci       878c3c0  placed      -0.029    -0.1      +0.017     not run   not run  716,258     fresh clone, database identical to p3
+r1       4198edd  clock tree  -0.046    -0.046    +0.045     255,609   not run  808,000     tree met within 46 ps; global route overflows at the SRAM column
+f2       50570ca  clock tree  -0.005    -0.005    +0.049     stopped   not run  not read    link and register strips beside the pads; stopped at 30 passes
+f4       d9ee66a  detail rt.  -0.155    -0.225    +0.051     4,564     19,177   not read    clusterer spread, lower reserve; detailed routing stalled
+f6       20b160f  detail rt.  +0.004    0.000     +0.078     1,132     stopped  814,731     occupancy, merge and calibration held; Metal2 reserve 0.3
+f11      5bcf16c  detail rt.  -1.469    -10.441   +0.061     91        31,062   816,669     calibration pair at the east edge (R17); rebuffer chain on a counter
+f12      a4d2f36  detail rt.  -0.020    -0.032    -0.122     71        16,021   818,260     counter events registered; walk table clock late
+f13      8624af3  detail rt.  -0.014    -0.014    +0.018     68        15,792   815,921     a leaf buffer for each SRAM clock pin
+f13b     3a467a1  sign-off    -4.936    -2310     -0.258     863       2,095    815,921     f13 with the Metal2 reserve at 0.45, router cut after five passes
+f14      bd9cf01  clock tree  -0.668    -2.468    +0.049     1,046     not run  820,098     one site of cell padding; logic spilled into the link strips
+f15a     4b5f41c  detail rt.  -0.003    -0.003    +0.043     0         0        not read    scan chains in band order; no repair after global routing
+f15      c487f72  sign-off    -1.289    -11.402   -0.096     0         0        821,107     f15a with repair at global routing; router clean in five passes
+f17      971ce3d  sign-off    -0.874    -20.94    -0.026     0         0        841,407     f15's placement; trunk clock registers, shift hold, calibrated RC, diodes after routing
+f18      be3542f  sign-off    -1.279    -46.54    -0.045     0         0        not read    f17's tree; 0.75 ns slew repair, shift hold after routing, repair without buffering
+g1       6835595  placed      +0.098    0.000     +0.017     not run   not run  732,856     counters with registered carries, area script of ABC (for comparison)
+g2       6835595  placed      +0.233    0.000     +0.008     not run   not run  723,626     the same RTL with the delay script of ABC
+g3       3f1173c  clock tree  -0.171    -0.563    +0.041     not run   not run  728,306     delay script, cells and buffers at the SRAM pins; tree as ct1b
+g3b      3f1173c  global rt.  +0.053    0.000     +0.101     0         not run  not read    g3 with buffers every 400 um and no dummy loads in the tree
+s1n      1b1e490  sign-off    -1.626    -3.57     -0.114     0         0        858,864     make signoff from a clean clone, finished without the ECO stage
+s1       1b1e490  sign-off    -0.185    -0.93     -0.125     0         0        not read    s1 with the ECO stage completed by hand (commit fc82189); 12 antenna nets
+s1e      1b1e490  sign-off    -0.301    -1.07     -0.126     0         0        not read    s1's ECO stage again with antenna rounds (commit 8e95541); antennas pass
+c1       3922d1d  clock tree  -2.672    -9.910    +0.101     not run   not run  not read    a buffer at every shared SRAM input pin; channel full, stopped
+s1y      3922d1d  ECO trial   -0.465    -0.759    +0.054     0         0        not read    s1's routed database, ECO on the extraction, unchanged cells locked
+s1z      857c5e2  ECO trial   -0.908    -1.604    not read   0         0        not read    as s1y with slew repair and 0.2 ns setup margin
+q3       857c5e2  clock tree  -0.422    -53.944   +0.100     not run   not run  not read    soft blockage over the calibration channel (working tree)
+c2       857c5e2  ECO stage   -0.749    -1.822    +0.050     0         0        not read    make signoff from a clean clone, ECO stage from 72e918f, left running
+c2a      857c5e2  sign-off    -0.749    -1.822    +0.050     0         0        not read    c2's first ECO round, finished by hand
+c2b      790a030  ECO trial   -0.189    -0.189    -0.341     0         0        not read    c2a's routed database with the useful-skew step, before hold repair
+c3       afa06fa  sign-off    +0.206    0.000     +0.054     0         0        859,520     make signoff from a clean clone, uninterrupted; three ECO rounds with useful skew
+c3b      a8af209  sign-off    +0.206    0.000     +0.054     0         0        859,520     the command again on c3's database with c3's pending list and record: SIGNOFF PASS
+pl1      afa06fa  global rt.  -1.001    -6.578    -0.033     not read  not run  not read    c2a's clock tree, cells at the SRAM pins held in legalization
+pl2      afa06fa  global rt.  -1.770    -10.166   +0.074     not read  not run  not read    as pl1, with a buffer at each SRAM input pin whose driver is far
+c4       f12f196  sign-off    +0.206    0.000     +0.054     0         0        859,520     make signoff from a clean clone in one go: SIGNOFF PASS seb
+c3_eco   fdf9070  ECO route   -0.187    -0.265    +0.120     0         3,077    not read    run I11 with the base's wires kept on 37,460 nets (W5, W6); five passes
+c3w_eco  ce7e1b0  ECO insert  -4.423    not read  +0.231     0         not run  not read    padding round the ECO cells (W2); taken out
+c3x_eco  00ee15c  ECO insert  -0.177    not read  +0.191     0         running  not read    ECO nets buffered beyond 300 um (W7); 698 ECO cells against 1,010
+=======  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
 
 Runs f2 to f14 give slack after the clock tree (slow setup, fast hold, placement
 parasitics) and the overflow of global routing with ``-allow_congestion``. The
@@ -90,10 +92,11 @@ finished and the sign-off command judged (record ``c2-clean-run``); the ECO
 trials are described in the record ``eco-stage-extraction``. Run c3 gives the
 sign-off command's figures on its final database (record ``c3-clean-run``).
 Run c4 gives the same figures from the command inside ``make
-signoff`` (record ``c4-clean-run``). Run c3_eco gives the ECO's changed ends
-on the global routes of its last insert session (slow setup, fast hold), and
-its DRC count the detailed router's after its tenth and last pass (record
-``eco-sessions``). Runs pl1 and pl2 give the global-route stage's own report
+signoff`` (record ``c4-clean-run``). Runs c3_eco, c3w_eco and
+c3x_eco give the ECO's changed ends on the global routes of their last insert
+session (slow setup, fast hold), and c3_eco its DRC count the detailed
+router's after the fifth pass of run W6 (records ``eco-sessions`` and
+``eco-routes``). Runs pl1 and pl2 give the global-route stage's own report
 on c2a's clock tree, with the working-tree change of
 ``runs/pl2-pin-cells.patch`` (record ``pl-pin-cells``).
 

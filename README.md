@@ -38,14 +38,14 @@ stopped, so the target itself did not reach its last line.
 
 The energy floor revision (level `seb_eco`) is not signed off, and release
 1.0 is not named, since no single `make signoff` has yet built and signed off
-both levels. On run c3's database the ECO's insert step leaves its changed
-ends at -0.187 ns on the global routes, three `answer_value` bits of the
-register read short (runs/eco-sessions.rst). Its last route session now puts
-the base's wires back on the 37,460 nets that the ECO left as they were, which
-halved the detailed router's violations in its first passes, but the route
-still converges far more slowly than the base's, in the ECO's own area
-(runs/eco-routes.rst). The ECO level has no clean database for the sign-off
-command yet.
+both levels. On run c3's database the ECO's insert step, as committed,
+leaves its changed ends at -0.177 ns on the global routes, `answer_value`
+bits of the register read short (run W7, runs/eco-routes.rst). Its last route
+session now puts the base's wires back on the nets that the ECO left as they
+were, which halved the detailed router's violations in its first passes, but
+the route still converges far more slowly than the base's, in one 200 um
+square of the north strip where the ECO's cells crowd. The ECO level has no
+clean database for the sign-off command yet.
 
 The figures in the table are run c4's.
 
@@ -166,7 +166,10 @@ area, against 66 to 87 percent in the base, while the reserved region holds
 about 11,000 um2. Padding the ECO cells, routing the nets within
 20 um of them again, and giving resized base cells their old size back were
 each tried and taken out again, since they cost 1.5 to 4 ns at the changed
-ends or broke the route. The 39 base cells that legalization moves after their
-resize fail the ECO level's `cells_moved` goal. The ECO level is not signed
+ends or broke the route. Buffering the ECO's nets beyond 300 um instead of
+150 um (run W7) left 698 ECO cells instead of 1,010 and -0.177 ns at the
+changed ends. Its cells against the base are 660 added, 119 removed, 38
+resized and 36 moved, and the moves, base cells that legalization moves after
+their resize, fail the ECO level's `cells_moved` goal. The ECO level is not signed
 off, its I/O columns in the integration notes are empty, and the hand-off
 views exist for the base only.
