@@ -15,5 +15,12 @@ gui::show {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution [expr {$die_height / 560.0}] $::env(IMAGE_PNG)
+
+  # Whole die, or the area in um given as IMAGE_AREA
+  if {[info exists ::env(IMAGE_AREA)]} {
+    lassign $::env(IMAGE_AREA) x1 y1 x2 y2
+    save_image -area $::env(IMAGE_AREA) -resolution [expr {($y2 - $y1) / 560.0}] $::env(IMAGE_PNG)
+  } else {
+    save_image -resolution [expr {$die_height / 560.0}] $::env(IMAGE_PNG)
+  }
 } false

@@ -106,8 +106,24 @@ them in its last tenth. Of the 3,077 markers::
 
 3,037 lie in the square from (1,100, 1,700) to (1,300, 1,900) um, and 1,595
 of those in its northwest quarter. The square is the part of the north strip
-where the ECO's cells crowd most (previous section). The nets with the most
-markers are base nets and ECO nets alike, 48 to 72 markers each.
+where the ECO's cells crowd most (previous section). It lies over the
+northeast corner of the output FIFO's upper macro (``u_fifo_hi``, 552 to
+1,255 um wide and 1,576 to 1,713 um high), between that corner and the core's
+north edge at 1,905 um. The nets with the most markers are base nets and ECO
+nets alike, 48 to 72 markers each.
+
+.. image:: eco-hotspot.png
+
+The picture shows W6's routes from (1,000, 1,600) to (1,450, 1,950) um, drawn
+by flow/layout_image.tcl with ``IMAGE_AREA``. The striped block at the lower
+left is the FIFO macro. Above it the horizontal routes fill the whole band up
+to the core's edge, and east of its corner the vertical routes of the strip
+crowd in.
+
+Run W6 used a working copy of flow/eco/reroute.tcl with ``-droute_end_iter 4``
+and without its antenna rounds, writing its database after the router. That
+copy is not in the repository, and run W5, the committed step on the same
+database, gave the same counts for its first five passes.
 
 Fewer repair buffers
 --------------------
