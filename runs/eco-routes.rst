@@ -159,8 +159,11 @@ percent with 7,376 violations, where W1 stood at 8,409, on a scan flip-flop's
 pin without an access point (DRT-1231 on ``u_regs`` counter value 13 of
 counter 2). The reroute step then destroyed that net's wire and started the
 router again, as it does for this error, and the second start counts the
-first one's markers too. Its later passes had not ended when this record was
-written.
+first one's markers too. After the second start the router read 18,277
+violations at the end of its first pass and 24,177 at 90 percent of its second,
+and the run was stopped there. So W7 gives no measure of the route's
+convergence with fewer buffers, and the retry after DRT-1231 itself leaves the
+router worse off than a single start.
 
 Open
 ----

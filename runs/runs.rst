@@ -51,7 +51,7 @@ pl2      afa06fa  global rt.  -1.770    -10.166   +0.074     not read  not run  
 c4       f12f196  sign-off    +0.206    0.000     +0.054     0         0        859,520     make signoff from a clean clone in one go: SIGNOFF PASS seb
 c3_eco   fdf9070  ECO route   -0.187    -0.265    +0.120     0         3,077    not read    run I11 with the base's wires kept on 37,460 nets (W5, W6); five passes
 c3w_eco  ce7e1b0  ECO insert  -4.423    not read  +0.231     0         not run  not read    padding round the ECO cells (W2); taken out
-c3x_eco  00ee15c  ECO insert  -0.177    not read  +0.191     0         running  not read    ECO nets buffered beyond 300 um (W7); 698 ECO cells against 1,010
+c3x_eco  00ee15c  ECO insert  -0.177    not read  +0.191     0         stopped  not read    ECO nets buffered beyond 300 um (W7); 698 ECO cells against 1,010
 =======  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
 
 Runs f2 to f14 give slack after the clock tree (slow setup, fast hold, placement
