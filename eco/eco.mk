@@ -53,6 +53,7 @@ eco-synth:
 ECO_SESSION = REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) ECO_PATHS=$(CURDIR)/$(ECO_REPORTS)/5_4_eco_paths_steps.rpt $(OPENROAD)
 ECO_CLOCK_REACH ?= 150
 ECO_REGION_ENDS ?= u_core.u_walk_corr.*
+ECO_REGION_REGISTERS ?= u_core.u_regs.*
 ECO_REGISTERS ?= eco/energy_floor_registers.txt
 ECO_STEP_ODB = $(ECO_RESULTS)/5_4_eco
 ECO_ROUTE = ECO_STEP=route ECO_CORNERS="slow fast" ECO_SDC=$(RESULTS)/5_route.sdc \
@@ -62,7 +63,8 @@ eco-insert:
 	ECO_STEP=insert ECO_CORNERS="slow fast" ECO_SDC=$(RESULTS)/5_route.sdc ECO_IN=$(ECO_BASE_ODB) \
 	  ECO_BASE_SYNTH=$(RESULTS)/1_synth.odb ECO_SYNTH=$(ECO_RESULTS)/1_synth.odb \
 	  ECO_REGISTERS=$(ECO_REGISTERS) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) \
-	  ECO_REGION_ENDS="$(ECO_REGION_ENDS)" ECO_STATE=$(ECO_STEP_ODB)_placed_state.tcl \
+	  ECO_REGION_ENDS="$(ECO_REGION_ENDS)" ECO_REGION_REGISTERS="$(ECO_REGION_REGISTERS)" \
+	  ECO_STATE=$(ECO_STEP_ODB)_placed_state.tcl \
 	  ECO_CELLS=$(ECO_RESULTS)/5_4_eco_insert_cells.txt ECO_OUT=$(ECO_STEP_ODB)_placed.odb \
 	  $(ECO_SESSION) eco/insert.tcl > $(ECO_LOG_DIR)/5_4_eco_insert.log
 	grep -E "^(ECO|Old cone|Antenna diodes|Loads moved|Partial|core_clk|New flip|No core_clk|Held|Repair cells|Listed|  (slow|fast|listed|changed, not|new, not|rebuilt|differs))" \

@@ -83,9 +83,9 @@
    assign pipe_soft_reset = soft_reset_active[9];
  
 +  // Energy floor read term
-+  // The base multiplexer reads 0 at both floor addresses, so the floor registers
-+  // are read through an OR term at its output and its selection is kept.
-+  logic [31:0] floor_rdata;
++  // The base multiplexer reads 0 at both floor addresses, so the floor registers are
++  // read through an OR term at its output, kept whole so that the ECO joins it there.
++  (* keep *) logic [31:0] floor_rdata;
 +
 +  always_comb begin
 +    floor_rdata = '0;

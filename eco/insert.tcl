@@ -748,29 +748,38 @@ proc find_patch {base_pin_net eco_pin_net} {
     }
   }
   set divisors [lrange [lsort -integer -index 1 $divisors] 0 23]
+
+  # Fewest copied base cells first, then fewest cells
+  # Each copy on a patch path takes its nets out of the base's routes. On run c3's ECO
+  # the copies of the read multiplexer's last gates were routed again in its crowded
+  # corner, so a patch nearer the pin wins even where it builds more new cells.
   set best ""
+  set best_path 0
   set best_cost $rebuild
   foreach b [base_cone $base_pin_net 3] {
     if {[is_tie_net $b] || [routed_base_net $b] eq ""} continue
     set ::patch_b $b
     set ::reach [dict create]
     set path [patch_path]
-    if {$path < 0} continue
+    if {$path < 0 || ($best ne "" && $path > $best_path)} continue
+    set limit [expr {$best ne "" && $path == $best_path ? $best_cost : $rebuild}]
     set vb [value $b]
     foreach divisor $divisors {
       lassign $divisor t cost
-      if {$path + $cost + 1 >= $best_cost} continue
+      if {$path + $cost + 1 >= $limit} continue
       set vt [value $t]
       foreach gate $::patch_gates {
         set ::patched [dict create $b [expr "([lindex $gate 3]) & \$::mask"]]
         if {[patched_value $base_pin_net] == $target} {
           set best [list $b [list $t] $gate]
+          set best_path $path
           set best_cost [expr {$path + $cost + 1}]
+          set limit $best_cost
           break
         }
       }
     }
-    if {$best ne ""} continue
+    if {$best ne "" && $best_path == $path} continue
 
     # Two ECO nets, where the revision adds two terms that synthesis put in two groups
     set near [lrange $divisors 0 11]
@@ -779,13 +788,15 @@ proc find_patch {base_pin_net eco_pin_net} {
       set vt [value $t]
       foreach second $near {
         lassign $second u second_cost
-        if {$u <= $t || $path + $cost + $second_cost + 1 >= $best_cost} continue
+        if {$u <= $t || $path + $cost + $second_cost + 1 >= $limit} continue
         set vu [value $u]
         foreach gate $::pair_gates {
           set ::patched [dict create $b [expr "([lindex $gate 3]) & \$::mask"]]
           if {[patched_value $base_pin_net] == $target} {
             set best [list $b [list $t $u] $gate]
+            set best_path $path
             set best_cost [expr {$path + $cost + $second_cost + 1}]
+            set limit $best_cost
             break
           }
         }
@@ -1137,6 +1148,22 @@ if {[llength $region] && [info exists ::env(ECO_REGION_ENDS)]} {
       }
     }
     set front $next
+  }
+
+  # Registers of the register block
+  # The drop counter and the other new registers that ECO_REGION_REGISTERS names join
+  # the floor register in the region, which the base leaves empty. On run c3's ECO they
+  # were seeded beside the read multiplexer, legalized up to 226 um away for want of
+  # room, and their buffered read paths crowded the multiplexer's corner, where the
+  # detailed router kept 3,037 violations in one 200 um square.
+  if {[info exists ::env(ECO_REGION_REGISTERS)]} {
+    foreach name $new_registers {
+      foreach pattern $::env(ECO_REGION_REGISTERS) {
+        if {[string match $pattern [string map {\\ ""} $name]]} {
+          dict set region_cells [$block findInst $name] 1
+        }
+      }
+    }
   }
   lassign $region x0 y0 x1 y1
   foreach inst [dict keys $region_cells] {
