@@ -883,8 +883,8 @@ The revision adds 48 flip-flops, the 12 of ``ENERGY_FLOOR``, the drop flag,
 and the 32 count bits and three carry flags of the counter. They stay off the
 scan chains as plain reset flip-flops (``sg13g2_dfrbp``). The three chains of
 the base database are ordered by placement in bands 60 um high and balanced to
-within one flip-flop, and the new flip-flops stand in two small areas in the
-north half of the core. Balanced chains would need 16 of them in each chain,
+within one flip-flop, and the new flip-flops stand together in the reserved
+region. Balanced chains would need 16 of them in each chain,
 so splicing them in would either take some into chains whose bands lie far
 from them or move the chains' boundaries, and either way change the scan
 input of existing flip-flops. It would also bring the shift-mode hold repair
@@ -907,18 +907,21 @@ clearing it.
 Placement and clock
 ~~~~~~~~~~~~~~~~~~~
 
-The floor register goes into the reserved region of 15,000 um2 between
-``u_walk`` and the mouth of the FIFO channel (see Floorplan). The compare
-stands beside the walk-correction queue's pointer and count and the
-clusterer's close outputs, which it reads and drives, and the floor
-register's path to it, which holds no logic, carries the distance. On the
-routed base those registers lie about 650 um south of the region, and a
-compare in the region ran that distance there and back. The drop flag, the counter and the revision's
-read term go beside the register block in the north strip, next to the read
-multiplexer and the other counters. The gates that change the input of an
-existing register stand beside that register. The ECO removes the region's
-partial blockage, which the detailed placer treats as a full one, before it
-places the new cells.
+The 48 new flip-flops, those of the floor register, the drop flag and the
+counter, go into the reserved region of 15,000 um2 between ``u_walk`` and the
+mouth of the FIFO channel (see Floorplan), which the base leaves empty, and
+the counter's increment stands beside them. The compare stands beside the
+walk-correction queue's pointer and count and the clusterer's close outputs,
+which it reads and drives, and the floor register's path to it, which holds
+no logic, carries the distance. On the routed base those registers lie about
+650 um south of the region, and a compare in the region ran that distance
+there and back. The read term is kept whole through synthesis, so that it
+joins the decoder's answer register within one or two gates of that
+register's input and the base's read multiplexer in the north strip keeps its
+cells and wires. The gates that change the input of an existing register
+stand beside that register. The ECO removes the region's partial blockage,
+which the detailed placer treats as a full one, before it places the new
+cells.
 
 The ECO changes the input logic of 37 existing registers, the queue's write
 pointer (2 bits) and count (3 bits) in ``walk_corr`` and the decoder's answer
@@ -927,9 +930,10 @@ and the new cells load some existing nets, among them
 ``close_valid``, ``close_energy``, the decoder's register port and the counter
 clear.
 
-Each new flip-flop joins an existing leaf net of the ``core_clk`` tree near it
-that has fewer than 8 sinks, so that no clock net exceeds Liberty's fanout
-limit of 8, and the tree above the leaves is kept. The new and changed nets
+Each new flip-flop joins the nearest existing leaf net of the ``core_clk``
+tree that has fewer than 8 sinks, so that no clock net exceeds Liberty's
+fanout limit of 8, and the tree above the leaves is kept. Most leaves around
+the region are full, so some flip-flops join leaves up to 400 um away. The new and changed nets
 are routed in the ECO. The detailed router may also move wires of neighboring
 nets to make room, so the ECO database's timing, routing and antennas are
 measured again in full rather than carried over from the base.

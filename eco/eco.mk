@@ -51,7 +51,9 @@ eco-synth:
 # routed database, then three repair rounds and the last route on full global routes, each
 # in a session of its own (eco/route.tcl)
 ECO_SESSION = REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) ECO_PATHS=$(CURDIR)/$(ECO_REPORTS)/5_4_eco_paths_steps.rpt $(OPENROAD)
-ECO_CLOCK_REACH ?= 150
+# Around the reserved region the core_clk leaves hold few free sinks: within 150 um the
+# 48 new flip-flops found room for 17 and within 250 um for 34 (runs K1 and K3).
+ECO_CLOCK_REACH ?= 400
 ECO_REGION_ENDS ?= u_core.u_walk_corr.*
 ECO_REGION_REGISTERS ?= u_core.u_regs.*
 ECO_REGISTERS ?= eco/energy_floor_registers.txt
@@ -67,7 +69,7 @@ eco-insert:
 	  ECO_STATE=$(ECO_STEP_ODB)_placed_state.tcl \
 	  ECO_CELLS=$(ECO_RESULTS)/5_4_eco_insert_cells.txt ECO_OUT=$(ECO_STEP_ODB)_placed.odb \
 	  $(ECO_SESSION) eco/insert.tcl > $(ECO_LOG_DIR)/5_4_eco_insert.log
-	grep -E "^(ECO|Old cone|Antenna diodes|Loads moved|Partial|core_clk|New flip|No core_clk|Held|Repair cells|Listed|  (slow|fast|listed|changed, not|new, not|rebuilt|differs))" \
+	grep -E "^(ECO|Old cone|Antenna diodes|Loads moved|Loads of|Partial|core_clk|New flip|No core_clk|Held|Repair cells|Listed|  (slow|fast|listed|changed, not|new, not|rebuilt|differs))" \
 	  $(ECO_LOG_DIR)/5_4_eco_insert.log
 	ECO_ROUND=1 ECO_IN=$(ECO_STEP_ODB)_placed.odb ECO_STATE=$(ECO_STEP_ODB)_placed_state.tcl \
 	  ECO_OUT=$(ECO_STEP_ODB)_round_1.odb ECO_STATE_OUT=$(ECO_STEP_ODB)_round_1_state.tcl \

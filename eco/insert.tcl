@@ -505,7 +505,7 @@ proc connect_input {iterm eco_net} {
     set tie_master [[$driver getInst] getMaster]
     set tie [odb::dbInst_create $::block $tie_master eco_tie_[llength $::created]]
     lappend ::created $tie
-    set net [odb::dbNet_create $::block [$tie getName]]
+    set net [odb::dbNet_create $::block [$tie getName]_out]
     foreach tie_iterm [$tie getITerms] {
       if {[$tie_iterm getIoType] eq "OUTPUT"} {
         $tie_iterm connect $net
@@ -818,8 +818,10 @@ proc connect_routed {iterm kind net} {
   }
 }
 
+# The net takes the cell's name and _out, since Verilog keeps nets and cells in one name
+# space: iverilog stopped on the netlist of run K1's ECO, where both were eco_patch_1.
 proc new_output {inst pin} {
-  set net [odb::dbNet_create $::block [$inst getName]]
+  set net [odb::dbNet_create $::block [$inst getName]_out]
   [$inst findITerm $pin] connect $net
   touch $net
   return $net
@@ -852,7 +854,19 @@ proc patch_gate {} {
   dict set ::patch_gate_cells $inst 1
   set output [new_output $inst [expr {[string match sg13g2_n* $master_name] ? "Y" : "X"}]]
   dict set ::patch_copies $::patch_key $output
-  connect_routed [$inst findITerm $b_pin] {*}[patch_boundary $b]
+  lassign [patch_boundary $b] kind b_net
+  connect_routed [$inst findITerm $b_pin] $kind $b_net
+
+  # Seat beside the base net's driver
+  # The base cell that drove the joined net is a small gate of the read multiplexer.
+  # A patch gate between the drivers of its inputs stood far from it, since the floor
+  # term comes from the reserved region, and on run K5 a NAND4 drove 73 fF to the gate
+  # with 1.32 ns of slew. Beside the driver, the long nets are the ECO's own, which the
+  # repair buffers.
+  set b_driver [$b_net getFirstOutput]
+  if {$kind eq "base" && $b_driver ne "NULL"} {
+    dict set ::copy_seats $inst [[$b_driver getInst] getLocation]
+  }
   foreach t $divisors t_pin $divisor_pins {
     connect_routed [$inst findITerm $t_pin] {*}[routed_net $t]
   }
@@ -1048,9 +1062,9 @@ puts "ECO ends of the routed database equal to the ECO netlist on 65,536 pattern
 # An output net of more than 10 pins is left out, so that a wide net does not pull its
 # driver to the middle of its loads. A copy of a base cell on a patch path stands
 # where that cell stood, since the old cone's removal frees its place, and a patch gate
-# stands between the drivers of its inputs, so that it drives the path to the register
-# as the base's buffer there did. On the ECO of run c2a a patch gate drawn toward its
-# load left a NAND4 of the read multiplexer driving 0.058 pF, for 0.9 ns.
+# stands beside the driver of the base net that it joins (see patch_gate). On the ECO
+# of run c2a a patch gate drawn toward its load left a NAND4 of the read multiplexer
+# driving 0.058 pF, for 0.9 ns.
 set positions [dict create]
 set core [$block getCoreArea]
 foreach inst $::created {
@@ -1278,16 +1292,35 @@ proc buffer_tree {net} {
   return $nets
 }
 
+# Loads on base nets, within the fanout limit
+# Each new load goes below the base buffer whose driver lies nearest, among the nets of
+# the buffer tree that have room under Liberty's fanout limit of 8. The loads for which
+# no net of the tree has room share an ECO buffer on the tree net with the most room,
+# and the repair below splits that buffer's net further. On run K1 every new flip-flop's
+# reset went below the reset tree's buffer nearest to the region, which then drove 41
+# pins.
+set max_fanout 8
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 set moved_loads 0
+set shared_loads [dict create]
 foreach iterm $::base_loads {
   set root [$iterm getNet]
   if {[$root getSigType] eq "CLOCK"} continue
-  set tree [buffer_tree $root]
-  if {[llength $tree] == 1} continue
   lassign [[$iterm getInst] getLocation] x y
-  set best $root
+  set best ""
   set best_distance -1
-  foreach net $tree {
+  foreach net [buffer_tree $root] {
+    set limit [expr {$net eq $root ? $max_fanout + 1 : $max_fanout}]
+    if {[load_count $net] >= $limit} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       set distance [expr {2 ** 40}]
@@ -1300,7 +1333,9 @@ foreach iterm $::base_loads {
       set best_distance $distance
     }
   }
-  if {$best ne $root} {
+  if {$best eq ""} {
+    dict lappend shared_loads $root $iterm
+  } elseif {$best ne $root} {
     $iterm disconnect
     $iterm connect $best
     touch $best
@@ -1308,5 +1343,38 @@ foreach iterm $::base_loads {
   }
 }
 puts "Loads moved below base buffers: $moved_loads"
+
+# ECO buffers for the loads without room
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+dict for {root loads} $shared_loads {
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set source ""
+  foreach net [buffer_tree $root] {
+    if {$source eq "" || [load_count $net] < [load_count $source]} {
+      set source $net
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master eco_fanout_[llength $::created]]
+  lappend ::created $buffer
+  [$buffer findITerm A] connect $source
+  touch $source
+  set output [odb::dbNet_create $block [$buffer getName]_out]
+  [$buffer findITerm X] connect $output
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    $iterm connect $output
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  touch $output
+  $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  puts "Loads of [$root getName] on ECO buffer [$buffer getName]: [llength $loads], its input on\
+    [$source getName] with [load_count $source] loads"
+}
 
 source [file join $eco_dir place.tcl]

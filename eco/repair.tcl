@@ -64,8 +64,6 @@ proc legalize {title {held {}}} {
 }
 
 # Changed and new register ends, and every other end
-# Repair sees only the changed and new registers' inputs, every other end being set
-# false for it.
 proc set_ends {pin_names} {
   set ::changed_ends {}
   set ends [dict create]
@@ -180,7 +178,10 @@ proc repair_eco {margin slew args} {
   }
   puts "Held for repair: [llength $held_insts] cells"
 
-  set_false_path -to $::other_ends
+  # Setup repair sees every end, hold repair only the ECO's. With every other end set
+  # false for setup too, run K1's repair grew a chain of 44 buffers on a net that the
+  # decoder's address shares with the base counters, which then missed setup by 8.7 ns.
+  set_false_path -hold -to $::other_ends
 
   # Slew and capacitance on the ECO's own nets
   # repair_design works on every net, so the nets off the ECO are held for it: only nets

@@ -1,0 +1,126 @@
+Runs K1 to K4: the ECO's registers in the reserved region
+=========================================================
+
+These runs take the energy floor ECO on run c3's routed database, whose base
+stages run c4 repeated exactly, after runs W1 to W7 (record ``eco-routes``),
+whose detailed routes kept about 3,000 violations in one 200 um square of the
+north strip, at the corner of the read multiplexer above the output FIFO's
+upper macro.
+
+Cause
+-----
+
+Two things put the ECO's cells into that corner. The drop counter's 36
+flip-flops were seeded beside the read multiplexer, found no room there, and
+were legalized up to 226 um away, so their read paths came back to the
+corner buffered. And synthesis of the patched RTL folded the floor registers'
+read term into the multiplexer's inner gates, so the patches of the answer
+register's 32 bits joined the base multiplexer one to three gates deep, and
+their copies and new nets were routed again in the corner. Run W7 put 210
+ECO cells of 2,480 um2 into the square.
+
+Fix
+---
+
+Three changes went in together (commit fd56498):
+
+* The RTL patch keeps the read term ``floor_rdata`` whole through synthesis,
+  so that the ECO netlist has it as a net of its own, which a patch can join.
+* A patch with fewer copied base cells wins over one with fewer cells.
+* All 48 new registers, not only the floor register, are seeded in the
+  reserved region, which the base leaves empty, and their logic follows them.
+
+Run K1 (``make eco-copy eco-synth eco-insert eco-reroute RUN=c3k THREADS=6``,
+reroute at seven threads) put 93 ECO cells of 824 um2 into the square and 115
+of 2,997 um2 into the region. The detailed router ended clean in its sixth
+pass after 11 minutes, and one antenna round with one diode followed::
+
+    [INFO DRT-0199]   Number of violations = 4800.
+    [INFO DRT-0199]   Number of violations = 2209.
+    [INFO DRT-0199]   Number of violations = 2120.
+    [INFO DRT-0199]   Number of violations = 171.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The sign-off command on run K1's final database (``signoff run
+signoff/seb_eco.toml -D run=c3k -D run_eco=c3k_eco``) and the ECO level's
+own checks brought up four faults.
+
+* The patch gates and tie cells named their output nets after themselves, and
+  Verilog keeps nets and cells in one name space, so yosys and iverilog
+  stopped on the netlist of the final database (``Cannot add cell
+  `\eco_patch_1' because a signal with the same name was already created``).
+  Nine groups of the command stopped with them (rtl, equiv, structure,
+  crossings, power, ir, frozen, gatesim and, through the nets' names,
+  parasitics), and so did the scan shift simulation. The nets now take the
+  cell's name and ``_out``.
+* Of the 48 new flip-flops only 17 found a core_clk leaf with room within the
+  clock reach of 150 um, so 31 went onto four copies of a leaf driver, which
+  the specification does not allow. Within 250 um (run K3) 34 found room. The
+  reach is now 400 um, and run K4 put all 48 on existing leaves.
+* The new flip-flops' resets all went below the reset tree's buffer nearest to
+  the region, which then drove 41 pins against Liberty's fanout limit of 8.
+  A new load now goes below the nearest buffer of its net's tree that has
+  room, and the loads without room share an ECO buffer, whose net the repair
+  splits.
+* The repair rounds set every end but the ECO's false, so their setup repair
+  grew a chain of 44 buffers on the decoder's address net, which the base
+  counters share, and 629 endpoints missed setup at the slow corner, by up to
+  8.733 ns (``packet_held[42]`` to ``g_counter[16]`` bit 31). Setup repair
+  now sees every end, and only hold repair is held to the ECO's ends (run
+  K5).
+
+The command's other groups passed on run K1, lvs, routing, antenna, bench,
+coverage, mutants and placement among them. Its drc group had not ended
+when this record was written.
+
+Trials taken out
+----------------
+
+Runs K2 and K3 gave a resized base cell its new size only where it fits in
+its place, and its old size back elsewhere, as run W4 had on run I11's
+placement. The changed ends read -0.671, -0.783 and -1.647 ns at the starts
+of K2's three repair rounds, against -0.671, -0.519 and -0.473 ns for K1, and
+K3 ended at -0.721 ns on the global routes. Both were stopped, and the change
+stays out.
+
+Seat of the patch gates
+-----------------------
+
+With setup repair seeing every end, run K5 ended at -0.301 ns on the global
+routes, on ``answer_value[29]``: a NAND4 of the read multiplexer drove 73 fF
+with 1.32 ns of slew to its patch gate, which stood between the drivers of
+its inputs, far from the NAND4, since the floor term now comes from the
+region. A patch gate now stands beside the driver of the base net that it
+joins, so that the long nets are the ECO's own, which the repair buffers
+(run K6, -0.078 ns).
+
+Results
+-------
+
+Runs K4 to K6 ran at six threads, the count that ``make signoff`` gives the
+ECO level, so their placements are those that a clean run makes on the same
+base database. The square is the one of 200 um where run W6's violations
+lay, and the ECO cells are counted in the insert step's database.
+
+=========================================  =========  =========  =========  =========
+Figure                                     W7         K1         K4         K6
+=========================================  =========  =========  =========  =========
+ECO cells in the 200 um square             210        93         83         88
+ECO cells in the reserved region           26         115        115        116
+Changed ends, slow setup, global routes    -0.177 ns  +0.059 ns  +0.115 ns  -0.078 ns
+Changed ends, fast hold, global routes     +0.191 ns  +0.231 ns  +0.237 ns  +0.118 ns
+New flip-flops on copied leaf drivers      1 copy     4 copies   none       none
+Detailed route, passes to clean            stopped    6          6          (K6)
+=========================================  =========  =========  =========  =========
+
+Runs K1 and K4 still set every other end false for setup repair, so their
+slack at the changed ends says nothing about the base's ends, which run K1's
+sign-off found 8.733 ns short.
+
+What is left
+------------
+
+The moved cells are base cells that the repair rounds resized and the
+legalization then moved, and the diodes renamed into the names of removed
+ones. They fail the ECO level's ``cells_moved`` goal of none.
