@@ -111,16 +111,50 @@ ECO cells in the reserved region           26         115        115        116
 Changed ends, slow setup, global routes    -0.177 ns  +0.059 ns  +0.115 ns  -0.078 ns
 Changed ends, fast hold, global routes     +0.191 ns  +0.231 ns  +0.237 ns  +0.118 ns
 New flip-flops on copied leaf drivers      1 copy     4 copies   none       none
-Detailed route, passes to clean            stopped    6          6          (K6)
+Detailed route, passes to clean            stopped    6          6          5
 =========================================  =========  =========  =========  =========
 
 Runs K1 and K4 still set every other end false for setup repair, so their
 slack at the changed ends says nothing about the base's ends, which run K1's
 sign-off found 8.733 ns short.
 
+Sign-off of run K6
+------------------
+
+Run K6 (commit 542e4ed) is the ECO that ``make signoff`` builds on this base
+database, at the same six threads. Its route ended clean in five passes
+(4,859, 1,976, 1,960, 126 and 0 violations). The sign-off command ran on its
+final database with every group but drc, lvs, mutants, coverage and gatesim,
+and with ``--record``, which wrote the ECO level's figures into
+runs/signoff.csv (commit 7808702). Every group that ran passed except two::
+
+    FAIL  slack        41 of 42 items passed, 166 s
+            fail setup/func/slow_1p08V_125C: -0.86414 ns (at least 0), u_core.u_cmd_decoder.packet_held[44]$_DFFE_PN0P_/Q to u_core.u_cmd_decoder.answer_value[11]$_DFFE_PN0P_/D; 1 of 14195 endpoints miss, by 0.8641 ns in all
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail cells_moved: 8 (at most 0)
+            note: cells_added = 529, with no bound
+            note: cells_removed = 117, with no bound
+
+The one path that misses runs through a NAND4 of the read multiplexer,
+``_53538_``, which drives 139.5 fF with 2.48 ns of slew. Its load, the NOR2
+``_53544_``, stands 290 um away, as in the base, where the same net met
+timing on its base route. Repair resized the NOR2 and swapped its inputs, so
+the net was routed again, and its global route strayed 114 um beyond its pins
+in the crowded north strip. The repair rounds judge the global routes, where
+this end did not stand out, and no step after the detailed route repairs.
+
+The base's own repair round on the routed database (``make eco-round``) was
+tried on run K6's database as run K7. It stopped in its first step's
+legalization (DPL-0033, three overlaps), since the ECO leaves the base cells
+locked, which that round's legalization expects to move.
+
 What is left
 ------------
 
-The moved cells are base cells that the repair rounds resized and the
-legalization then moved, and the diodes renamed into the names of removed
-ones. They fail the ECO level's ``cells_moved`` goal of none.
+The ECO level lacks a repair step on the extraction of its detailed routes,
+which would catch a net such as ``_26255_`` that the reroute lengthened. The
+moved cells are base cells that the repair rounds resized and the
+legalization then moved, and the command counts 8 of them against the ECO
+level's ``cells_moved`` goal of none. Giving such a cell its old size back
+where it does not fit (runs W4, K2 and K3) cost 0.8 to 1.5 ns at the changed
+ends each time, so it stays out.

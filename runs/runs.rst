@@ -52,6 +52,12 @@ c4       f12f196  sign-off    +0.206    0.000     +0.054     0         0        
 c3_eco   fdf9070  ECO route   -0.187    -0.265    +0.120     0         3,077    not read    run I11 with the base's wires kept on 37,460 nets (W5, W6); five passes
 c3w_eco  ce7e1b0  ECO insert  -4.423    not read  +0.231     0         not run  not read    padding round the ECO cells (W2); taken out
 c3x_eco  00ee15c  ECO insert  -0.177    not read  +0.191     0         stopped  not read    ECO nets buffered beyond 300 um (W7); 698 ECO cells against 1,010
+c3k_eco  fd56498  sign-off    -8.733    not read  +0.054     0         0        865,850     registers in the reserved region, read term kept whole (K1); base counters short
+c3f_eco  trial    ECO insert  -1.647    not read  +0.228     0         not run  not read    K1 with resized base cells kept in place or restored (K2); stopped
+c3g_eco  trial    ECO insert  -0.721    not read  +0.228     0         stopped  not read    K2 with 250 um clock reach (K3); stopped
+c3h_eco  trial    ECO route   +0.115    not read  +0.237     0         0        not read    K1 with nets named apart and 400 um clock reach (K4)
+c3i_eco  trial    ECO insert  -0.301    not read  +0.216     0         stopped  not read    K4 with loads within fanout 8 and setup repair on every end (K5)
+c3j_eco  542e4ed  ECO route   -0.078    not read  +0.118     0         0        not read    K5 with patch gates beside the base driver they join (K6)
 =======  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
 
 Runs f2 to f14 give slack after the clock tree (slow setup, fast hold, placement
@@ -96,7 +102,11 @@ signoff`` (record ``c4-clean-run``). Runs c3_eco, c3w_eco and
 c3x_eco give the ECO's changed ends on the global routes of their last insert
 session (slow setup, fast hold), and c3_eco its DRC count the detailed
 router's after the fifth pass of run W6 (records ``eco-sessions`` and
-``eco-routes``). Runs pl1 and pl2 give the global-route stage's own report
+``eco-routes``). Runs c3f_eco to c3j_eco give the same figures for runs K2
+to K6, the last route session's or, for stopped runs, the last repair round's,
+and c3k_eco the sign-off command's on its final database (record
+``eco-region``). A trial's changes are named in the record, and each kept one
+went into commit 542e4ed. Runs pl1 and pl2 give the global-route stage's own report
 on c2a's clock tree, with the working-tree change of
 ``runs/pl2-pin-cells.patch`` (record ``pl-pin-cells``).
 
