@@ -100,6 +100,32 @@ eco-reroute:
 	  ECO_LIST=$(ECO_RESULTS)/eco_cells.txt ECO_EXCEPT=$(ECO_RESULTS)/eco_except.toml $(OPENROAD) eco/cells.tcl > $(ECO_LOG_DIR)/5_6_eco_cells.log
 	tail -n 6 $(ECO_LOG_DIR)/5_6_eco_cells.log
 
+# Repair on the extraction of the ECO's detailed routes, then the routes of what it
+# changed, by the reroute step again, and the cell list anew. The reroute reads the
+# extraction too, since the repaired database holds no global routes (EST-0005).
+ECO_FIX_SPEF = $(ECO_WORK)/eco_spef_fix
+eco-fix:
+	mkdir -p $(ECO_FIX_SPEF)
+	HANDOFF_ODB=$(ECO_RESULTS)/5_route.odb CORNER=slow_1p08V_125C RCX_RULES=$(HANDOFF_RCX_RULES) \
+	  HANDOFF_SPEF=$(ECO_FIX_SPEF)/slow.spef $(ECO_EXTRACTION) > $(ECO_LOG_DIR)/5_7_eco_fix_spef_slow.log
+	HANDOFF_ODB=$(ECO_RESULTS)/5_route.odb CORNER=fast_1p32V_m40C RCX_RULES=$(HANDOFF_RCX_RULES) \
+	  HANDOFF_SPEF=$(ECO_FIX_SPEF)/fast.spef $(ECO_EXTRACTION) > $(ECO_LOG_DIR)/5_7_eco_fix_spef_fast.log
+	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_5_eco_route.odb
+	ECO_STEP=fix ECO_CORNERS="slow fast" ECO_SDC=$(RESULTS)/5_route.sdc ECO_IN=$(ECO_RESULTS)/5_5_eco_route.odb \
+	  ECO_SPEF_DIR=$(CURDIR)/$(ECO_FIX_SPEF) ECO_STATE=$(ECO_STEP_ODB)_insert_state.tcl \
+	  ECO_STATE_OUT=$(ECO_STEP_ODB)_fix_state.tcl ECO_OUT=$(ECO_RESULTS)/5_7_eco_fix.odb \
+	  $(ECO_SESSION) eco/fix.tcl > $(ECO_LOG_DIR)/5_7_eco_fix.log
+	grep -E "^(ECO|Held|Repair cells|  (slow|fast))" $(ECO_LOG_DIR)/5_7_eco_fix.log
+	ECO_BASE=$(ECO_RESULTS)/5_5_eco_route.odb ECO_LOCATIONS=$(ECO_WORK)/eco_fix_locations.txt $(OPENROAD) flow/eco/locations.tcl \
+	  > $(ECO_LOG_DIR)/5_7_eco_fix_locations.log
+	ECO_STEP=reroute ECO_CORNERS=slow ECO_SDC=$(RESULTS)/5_route.sdc ECO_IN=$(ECO_RESULTS)/5_7_eco_fix.odb \
+	  ECO_SPEF_DIR=$(CURDIR)/$(ECO_FIX_SPEF) ECO_LOCATIONS=$(ECO_WORK)/eco_fix_locations.txt ECO_OUT=$(ECO_RESULTS)/5_route.odb $(ECO_SESSION) flow/eco/reroute.tcl \
+	  > $(ECO_LOG_DIR)/5_7_eco_fix_route.log
+	grep -E "^\[INFO DRT-0199\]|Number of violations|violat|ANT-|^Found|^ECO cells" $(ECO_LOG_DIR)/5_7_eco_fix_route.log | tail -n 8
+	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=$(ECO_RESULTS)/5_route.odb ECO_CELLS=$(ECO_RESULTS)/5_4_eco_insert_cells.txt \
+	  ECO_LIST=$(ECO_RESULTS)/eco_cells.txt ECO_EXCEPT=$(ECO_RESULTS)/eco_except.toml $(OPENROAD) eco/cells.tcl > $(ECO_LOG_DIR)/5_6_eco_cells.log
+	tail -n 6 $(ECO_LOG_DIR)/5_6_eco_cells.log
+
 # Final stage, GDS, seal ring and fill of the ECO run, by the base's targets
 eco-finish:
 	$(MAKE) --no-print-directory finish RUN=$(ECO_RUN) THREADS=$(THREADS)

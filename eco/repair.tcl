@@ -245,7 +245,9 @@ proc repair_eco {margin slew args} {
     }
   }
 
-  foreach step {setup hold} {
+  # A margin of none skips timing repair, leaving slew, capacitance and wire length.
+  set steps [expr {$margin eq "none" ? {} : {setup hold}}]
+  foreach step $steps {
     if {$step eq "setup"} {
       set failed [catch {repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose {*}$args} message]
     } else {
