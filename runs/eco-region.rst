@@ -148,11 +148,36 @@ tried on run K6's database as run K7. It stopped in its first step's
 legalization (DPL-0033, three overlaps), since the ECO leaves the base cells
 locked, which that round's legalization expects to move.
 
+Repair on the extraction (run K8)
+---------------------------------
+
+Run K8 took a copy of run K6's routed database through ``make eco-fix``
+(commit 392fcbc), which reads the extraction of the detailed routes, repairs
+the ECO's cells and the nets they touch on it, and routes the changed nets
+again. The resizer's timing repair crashed (signal 11) in its first iteration
+there, twice, once on the uplink outputs that this constraint file times
+against an ideal clock and once on ``answer_value[11]`` alone, so the step
+buffers the ECO's nets beyond 200 um of pin-to-pin length instead. It added
+96 buffers, and the changed ends read +0.352 ns on the extraction and the
+changed nets' estimates, against -0.864 ns. The reroute ended clean in seven
+passes and one antenna round.
+
+The sign-off command on its final database then found every timing item met,
+so that the new pending row ``seb_eco:slack`` had nothing under it, but also
+96 open nets, the new buffers' nets (``wire18104/X on Metal1 ... does not
+reach wire16573/A``), and their missing parasitics. The step wrote its
+database without global routes for the new nets, so the reroute had no guides
+for them. Run K8's database is therefore no candidate, and ``make eco-fix``
+stays out of ``make eco``. The base's repair steps open an incremental global
+route before they change the netlist and close it after, which this step
+lacks.
+
 What is left
 ------------
 
-The ECO level lacks a repair step on the extraction of its detailed routes,
-which would catch a net such as ``_26255_`` that the reroute lengthened. The
+The ECO level lacks a working repair step on the extraction of its detailed
+routes, which would catch a net such as ``_26255_`` that the reroute
+lengthened. The
 moved cells are base cells that the repair rounds resized and the
 legalization then moved, and the command counts 8 of them against the ECO
 level's ``cells_moved`` goal of none. Giving such a cell its old size back
