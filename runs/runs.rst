@@ -58,6 +58,9 @@ c3g_eco  trial    ECO insert  -0.721    not read  +0.228     0         stopped  
 c3h_eco  trial    ECO route   +0.115    not read  +0.237     0         0        not read    K1 with nets named apart and 400 um clock reach (K4)
 c3i_eco  trial    ECO insert  -0.301    not read  +0.216     0         stopped  not read    K4 with loads within fanout 8 and setup repair on every end (K5)
 c3j_eco  542e4ed  ECO route   -0.078    not read  +0.118     0         0        not read    K5 with patch gates beside the base driver they join (K6)
+c3n_eco  392fcbc  ECO fix     met       not read  not read   0         96 open  not read    K6 through make eco-fix (K8); new buffers' nets left open
+c7       7808702  sign-off    +0.206    0.000     +0.054     0         0        859,520     release 1.0, base level of make signoff from a clean clone: SIGNOFF PASS seb
+c7_eco   7808702  sign-off    -0.822    -0.822    +0.054     0         0        865,930     release 1.0, ECO level in the same run: one answer register bit short
 =======  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
 
 Runs f2 to f14 give slack after the clock tree (slow setup, fast hold, placement
@@ -106,7 +109,10 @@ router's after the fifth pass of run W6 (records ``eco-sessions`` and
 to K6, the last route session's or, for stopped runs, the last repair round's,
 and c3k_eco the sign-off command's on its final database (record
 ``eco-region``). A trial's changes are named in the record, and each kept one
-went into commit 542e4ed. Runs pl1 and pl2 give the global-route stage's own report
+went into commit 542e4ed. Run c3n_eco gives the sign-off command's verdict on
+the timing items and its open nets. Runs c7 and c7_eco give the sign-off
+command's figures on the two final databases of release 1.0 (record
+``c7-release``). Runs pl1 and pl2 give the global-route stage's own report
 on c2a's clock tree, with the working-tree change of
 ``runs/pl2-pin-cells.patch`` (record ``pl-pin-cells``).
 

@@ -9,73 +9,71 @@ two-bit downlink carries configuration packets in, and read answers travel
 back on the uplink. The chip is built flat in IHP SG13G2 with a 64-pad ring,
 nine SRAM macros and a 133 MHz core clock.
 
-![Routed chip, run c3](runs/c3-routed.png)
+![Routed chip with the energy floor revision, run c7](runs/c7-eco-routed.png)
 
-The picture shows the final database of run c3, which run c4 repeats: the
-pad ring, the west column of six two-port macros with the link strips beside
-it, the calibration pair against the east edge, the walk table, and the empty
-keep-out at the northeast corner. The signal routing (magenta) is densest in
-the channels between the macro pairs and over the clusterer east of the
-column.
+The picture shows the final database of the energy floor revision from run
+c7: the pad ring, the west column of six two-port macros with the link strips
+beside it, the calibration pair against the east edge, the walk table, and
+the empty keep-out at the northeast corner. The signal routing (magenta) is
+densest in the channels between the macro pairs and over the clusterer east
+of the column. The revision's cells stand in the reserved region between the
+walk table and the mouth of the output FIFO's channel and beside the
+registers whose input they change, and at this scale the picture shows no
+difference from the base's.
 
-## Status
+## Release 1.0
 
-The RTL of commit 1b1e490, which later commits leave unchanged, synthesizes
-to 25,967 standard cells of 561,063 um2 (without the 9,266 buffers that the
-floorplan step removes). The outline stays as frozen at RTL freeze, a core
-of 1,542.24 x 1,542.24 um and a die of 2,268.00 x 2,268.00 um, and the
-netlist fills the core to 53.2%.
+Release 1.0 is commit 7808702. Run c7 built it with `make signoff RUN=c7
+THREADS=8` in a fresh clone with an empty build folder, from synthesis through
+both levels' sign-off in one run of 5 hours 7 minutes (runs/c7-release.rst).
+The clone started at commit e008fb4 and was brought forward to 542e4ed while
+its base stages ran, before its ECO level began, and to 7808702 during the
+ECO's insert step. The commits in between change the ECO's scripts, the
+revision's RTL patch, documents and records, none of which the base stages
+read, and 7808702 adds only the ECO level's recorded figures, which its
+sign-off command read at its end. The base stages gave run c4's database
+again, down to the same layout picture.
 
-The base chip (level `seb`) is signed off. Run c4 is `make signoff RUN=c4
-THREADS=8` from a clean clone of commit f12f196, uninterrupted from synthesis
-through the scripted repairs on the routed database to the sealed GDS, and
-its sign-off step gave `SIGNOFF PASS seb: 31 passed; not applicable: frozen,
-rebuilt, levels` (runs/c4-clean-run.rst). Every stage repeated run c3's
-figures, and the project's own checks passed except the floorplan check's
-SRAM pin distance, a pending item. The target then went on to the energy
-floor ECO with scripts that this work has since replaced, and that part was
-stopped, so the target itself did not reach its last line.
+| Level | Verdict of the sign-off command in run c7 |
+|---|---|
+| Base chip, `seb` | `SIGNOFF PASS seb: 31 passed; not applicable: frozen, rebuilt, levels` |
+| Energy floor revision, `seb_eco` | `SIGNOFF FAIL seb_eco (not signed off): 29 passed; failed: slack, goals; not applicable: rebuilt, levels, faults` |
 
-The energy floor revision (level `seb_eco`) is not signed off, and release
-1.0 is not named, since no single `make signoff` has yet built and signed off
-both levels. On run c3's database the ECO's insert step, as committed,
-leaves its changed ends at -0.177 ns on the global routes, `answer_value`
-bits of the register read short (run W7, runs/eco-routes.rst). Its last route
-session now puts the base's wires back on the nets that the ECO left as they
-were, which halved the detailed router's violations in its first passes, but
-the route still converges far more slowly than the base's, in one 200 um
-square of the north strip where the ECO's cells crowd. The ECO level has no
-clean database for the sign-off command yet.
+The base chip is signed off. The energy floor revision is released from run
+c7's ECO database and is not signed off. One bit of the answer register misses
+setup by 0.822 ns at the slow corner, and the ECO moves 8 base cells against
+its goal of none. Both misses stand in signoff/pending, with the base's three
+open items. The netlist synthesizes to 25,967 standard cells of 561,063 um2
+for the base (without the 9,266 buffers that the floorplan step removes), in a
+core of 1,542.24 x 1,542.24 um and a die of 2,268.00 x 2,268.00 um, filled to
+53.2% at the start.
 
-The figures in the table are run c4's.
-
-| Target | Specification | Measured | Where |
+| Target | Specification | Base, run c7 | Revision, run c7_eco |
 |---|---|---|---|
-| Core clock, slow corner | 7.5 ns (133 MHz) | met, WNS +0.206 ns, TNS 0 | `signoff`, run c4 |
-| Setup, typical and fast corners | no negative slack | +0.636 ns typical, +0.840 ns fast | `signoff`, run c4 |
-| Hold, every corner, both modes | no negative slack | met, smallest +0.054 ns (fast), +0.124 ns (slow) | `signoff`, run c4 |
-| Uplink output setup and hold | 6 ns and 2 ns at the board | met, smallest setup slack +0.228 ns on `uplink_data[1]`, hold +4.503 ns (slow) | `make port-timing`, run c4 |
-| Link and downlink inputs | 1.0 to 4.5 ns and 2 to 9 ns | met, smallest slack +0.124 ns (link hold, slow) | `make port-timing`, run c4 |
-| Shift mode | timed at 20 MHz | met, setup +9.648 ns, hold +0.054 ns | `signoff`, run c4 |
-| core_clk tree | 2.25 ns latest, 0.25 ns skew (specification) | 2.377 to 3.497 ns, 1.119 ns skew, slow corner; the two latest are clusterer registers that the useful-skew step delays on purpose | `make clock-report`, run c4 |
-| Hits lost, sustained workload | 0 | 0 | `signoff` bench, run c4 |
-| Sustained throughput | at least 12.8 Mhits/s | 12.8 Mhits/s | `signoff` bench, run c4 |
-| Mutants, coverage | as the command's bars | passed | `signoff`, run c4 |
-| Gate-level simulation, equivalence | pass | passed | `signoff`, run c4 |
-| Static IR drop | 3% per rail | passed | `signoff`, run c4 |
-| Cells | about 30,000, ceiling 60,000 | 25,967 at synthesis (delay mapping) | run c4 |
-| Starting utilization | 54% over the whole core | 53.2% in the frozen outline | run c4 |
-| Keep-out, pads, macros, scan chains, SRAM pins | as planned | 17 of 18 floorplan checks pass; SRAM pins fail at 192.4 um of 100 | final database of run c4 |
-| Global routing overflow | none | 0 | run c4 |
-| Detailed routing violations | none | 0, routing group passed | `signoff`, run c4 |
-| Antennas | none | none | `signoff`, run c4 |
-| Slew, capacitance, fanout | Liberty's limits, fanout 8 | met | `signoff`, run c4 |
-| Clock pin slew | 150 ps at the typical corner | passed | `signoff`, run c4 |
-| DRC, density | kit rules, no waiver | passed; 848 Pad.fR markers where the kit's bond pad meets its I/O cell, noted and not counted by the command; density passed (Activ 39.62%) | `signoff` and `make finish`, run c4 |
-| LVS | clean | passed, 27 of 27 items | `signoff`, run c4 |
-| Die area | at most 5,143,824 um2 (locked goal) | 2,268.00 x 2,268.00 um, goals passed | `signoff`, run c4 |
-| Scan shift of the final netlist | every chain flushes | all checks pass, 2,278 flip-flops a chain | run c4 |
-| Four-state reset check | no unknown control output | passed, 530 checks | run c4 |
+| Core clock, slow corner | 7.5 ns (133 MHz) | met, WNS +0.206 ns, TNS 0 | missed on one endpoint: -0.822 ns at `answer_value[11]`, 1 of 14,195 endpoints |
+| Setup, typical and fast corners | no negative slack | +0.636 ns typical, +0.840 ns fast | +0.636 ns typical, +0.840 ns fast |
+| Hold, every corner, both modes | no negative slack | met, smallest +0.054 ns (fast), +0.124 ns (slow) | met, smallest +0.054 ns (fast), +0.124 ns (slow) |
+| Uplink output setup and hold | 6 ns and 2 ns at the board | met, setup +0.228 ns on `uplink_data[1]`, hold +4.503 ns (slow) | met, the same figures |
+| Link and downlink inputs | 1.0 to 4.5 ns and 2 to 9 ns | met, smallest slack +0.124 ns (link hold, slow) | met, smallest slack +0.124 ns (link hold, slow) |
+| Shift mode | timed at 20 MHz | met, setup +9.648 ns, hold +0.054 ns | met, setup +9.642 ns, hold +0.054 ns |
+| core_clk tree | 2.25 ns latest, 0.25 ns skew (specification) | 2.377 to 3.497 ns, 1.119 ns skew, slow corner; the two latest are clusterer registers that the useful-skew step delays on purpose | not run on this level |
+| Hits lost, sustained workload | 0 | 0 | 0 |
+| Sustained throughput | at least 12.8 Mhits/s | 12.8 Mhits/s | 12.8 Mhits/s |
+| Mutants, coverage | as the command's bars | passed | passed |
+| Gate-level simulation, equivalence | pass | passed | passed |
+| Static IR drop | 3% per rail | passed | passed |
+| Cells | about 30,000, ceiling 60,000 | 25,967 at synthesis (delay mapping) | 529 added and 117 removed against the base, as the command counts them |
+| Cells moved by the ECO | none (goal of this level) | not applicable | 8, goal missed |
+| Keep-out, pads, macros, scan chains, SRAM pins | as planned | 17 of 18 floorplan checks pass; SRAM pins fail at 192.4 um of 100 | outline, pins, pin order and macros as in the base (frozen group passed); floorplan check not run |
+| Global routing overflow | none | 0 | 0 |
+| Detailed routing violations | none | 0, routing group passed | 0, routing group passed |
+| Antennas | none | none | none |
+| Slew, capacitance, fanout | Liberty's limits, fanout 8 | met | met |
+| DRC, density | kit rules, no waiver | passed; 848 Pad.fR markers where the kit's bond pad meets its I/O cell, noted and not counted by the command | passed; the same 848 Pad.fR markers, noted and not counted |
+| LVS | clean | passed, 27 of 27 items | passed, 27 of 27 items |
+| Die area | at most 5,143,824 um2 (locked goal) | 2,268.00 x 2,268.00 um, goals passed | the same die |
+| Scan shift of the final netlist | every chain flushes | all checks pass, 2,278 flip-flops a chain | all checks pass, 2,278 flip-flops a chain |
+| Four-state reset check | no unknown control output | passed, 530 checks | not run on this level |
 
 The open items with their figures stand in signoff/pending.
 
@@ -98,7 +96,8 @@ counts as signed off.
 | `make signoff RUN=NAME THREADS=8` | everything from a clean checkout to the sealed GDS, the scripted repairs on the routed database included, then the `signoff` command, the scan shift simulation of the final netlist, the four-state reset check, skew and insertion delay per clock and corner, the floorplan check, the pad list by edge, the hand-off views and the board-side port timing. The energy floor ECO starts from the base's routed database beside the base's finish and sign-off, with its own sign-off and checks |
 | `make handoff RUN=NAME` | the hand-off views of the final database: sealed GDS, LEF, netlist with and without supply pins, SPEF and a Liberty model at each corner, SDC of each mode |
 | `make port-timing RUN=NAME` | the worst setup and hold slack of each board interface per mode and corner |
-| `make eco RUN=NAME` | the energy floor revision as an ECO on a routed base run, into `build/flow/NAME_eco`: synthesis of the patched copy, insertion and placement repair, three repair rounds and the last route on full global routes, detailed routing and the final stage (not yet complete, see below) |
+| `make eco RUN=NAME` | the energy floor revision as an ECO on a routed base run, into `build/flow/NAME_eco`: synthesis of the patched copy, insertion and placement repair, three repair rounds and the last route on full global routes, detailed routing and the final stage |
+| `make eco-fix RUN=NAME` | buffering of the ECO's nets on the extraction of its detailed routes and their routes again, between `make eco-reroute` and `make eco-finish` (not yet part of `make eco`, since on run K8 it left its new buffers' nets open, see below) |
 | `make pad-list RUN=NAME` | the pad list by edge for the hand-off, checked against the planned ring |
 | `make timing RUN=NAME` | slow-corner timing of the placed database in both modes |
 | `make check-floorplan RUN=NAME` | the project's own check of utilization, keep-out, pads, macros, scan chains, supplies and layers |
@@ -128,7 +127,7 @@ each run that decided something.
 
 ## Open items
 
-Runs c3 and c4 close setup at every corner. Three rounds of the scripted
+Runs c3, c4 and c7 close setup at every corner on the base chip. Three rounds of the scripted
 repairs on the routed database, each on a fresh extraction and with the
 useful-skew step, took the clusterer's eviction flag from -1.626 ns to
 +0.206 ns worst slack over the chip, where run c2a's single round had left
@@ -149,27 +148,31 @@ state the fault and the host's rule (design review R25), and the case stays
 in as `make -f flow/tests.mk walk-write-loss`, which fails.
 
 The energy floor revision has its plan, review, RTL and test patches in eco/
-(the bench passes with both patches). On run c3's database the insert step
-writes the placed database and routes every net in full in a session of its
-own for each of three repair rounds and for the last route
-(runs/eco-sessions.rst). The changed ends then read -0.187 ns on the global
-routes, on three `answer_value` bits, where the old cone's removal took the
-base's wire buffers on 450 um read paths. Those sessions left the database
-without any wire, so the detailed router built the whole chip again. The last
-session now appends the base's wire to every net that the ECO left as it was,
-and the router's first four passes then read 12,676, 7,111, 6,797 and 3,442
-violations, against 25,308, 12,869, 10,884 and 2,861 without them
-(runs/eco-routes.rst). Its slow passes are those of the ECO's own area. The
-ECO's 1,010 cells of 12,331 um2, 564 of them repair buffers and inverters,
-fill the 50 um squares that hold most of them to 81 to 98 percent of their
-area, against 66 to 87 percent in the base, while the reserved region holds
-about 11,000 um2. Padding the ECO cells, routing the nets within
-20 um of them again, and giving resized base cells their old size back were
-each tried and taken out again, since they cost 1.5 to 4 ns at the changed
-ends or broke the route. Buffering the ECO's nets beyond 300 um instead of
-150 um (run W7) left 698 ECO cells instead of 1,010 and -0.177 ns at the
-changed ends. Its cells against the base are 660 added, 119 removed, 38
-resized and 36 moved, and the moves, base cells that legalization moves after
-their resize, fail the ECO level's `cells_moved` goal. The ECO level is not signed
-off, its I/O columns in the integration notes are empty, and the hand-off
-views exist for the base only.
+(the bench passes with both patches), and `make eco` builds it on the base's
+routed database. Its detailed route had kept about 3,000 violations in one
+corner of the north strip, where the read multiplexer meets the output FIFO's
+macro. The revision's registers now stand in the reserved region, and its
+read term is kept whole through synthesis so that the patches join the answer
+register next to its input. The route then ends clean in five or six passes
+of about 15 minutes in all (runs/eco-region.rst). Run K1's sign-off brought
+up four faults, which commit 542e4ed fixed: nets and cells of one name in the
+netlist, flip-flops on copied clock leaf drivers, a reset buffer driving 41
+pins, and base counters 8.7 ns short behind a repair chain that the rounds had
+grown because they set every other end false.
+
+Two misses are left on the revision. One bit of the decoder's answer register,
+`answer_value[11]`, misses setup by 0.822 ns at the slow corner, the only
+endpoint of 14,195 that does. Its path runs through a NAND4 of the base's read
+multiplexer. The ECO's repair resized that gate's load, 290 um away, and the
+reroute of the net between them strayed 114 um beyond its pins, so the NAND4
+now drives 139.5 fF with 2.48 ns of slew. The repair rounds judge global
+routes, and no step repairs on the extraction of the ECO's detailed routes.
+The step `make eco-fix`, added after release 1.0, buffers the ECO's nets
+beyond 200 um on that extraction and routes them again. On run K6's database,
+which is run c7's ECO up to its detailed route, it met every timing item (run
+K8), but it left the 96 nets of its new buffers open, since it wrote no global
+routes for them, so it is not part of `make eco` and no clean run has built
+it. The `cells_moved` goal of none fails with 8 base cells that the
+repair rounds resized and the legalization moved. Giving such cells their old
+size back where they did not fit cost 0.8 to 1.5 ns at the changed ends in
+three runs (W4, K2 and K3).
