@@ -41,9 +41,12 @@ report_ends "on the extraction"
 # measures wire length between the pins, not along the routes, and the net that missed
 # on run K6 spans 290 um between its pins, so the ECO's nets are buffered beyond 200 um
 # here. Repair buffers and resized cells join the ECO cells and are legalized with the
-# base cells locked.
+# base cells locked. The incremental global route gives the new nets the guides that
+# the reroute needs: without it run K8 left the 96 new buffers' nets open.
 set eco_wire_length 200
+global_route -start_incremental
 repair_eco none 1
+global_route -end_incremental -allow_congestion
 report_ends "after repair on the extraction"
 
 write_state $::env(ECO_STATE_OUT)

@@ -169,8 +169,16 @@ reach wire16573/A``), and their missing parasitics. The step wrote its
 database without global routes for the new nets, so the reroute had no guides
 for them. Run K8's database is therefore no candidate, and ``make eco-fix``
 stays out of ``make eco``. The base's repair steps open an incremental global
-route before they change the netlist and close it after, which this step
-lacks.
+route before they change the netlist and close it after, which the step
+lacked.
+
+Run K9 repeated run K8 on another copy of run K6's database with that
+incremental global route around the repair (eco/fix.tcl after commit
+10dd5f4). The repair was the same, 96 buffers and +0.352 ns, and the reroute
+now routed the new nets: 2,478, 993, 874, 165, 77, 47, 2 and 2 violations
+after its first eight passes at eight threads. It was stopped in its ninth
+pass to end the session, so its final database and its sign-off were not
+made.
 
 What is left
 ------------
