@@ -102,9 +102,9 @@ eco-reroute:
 
 # Repair on the extraction of the ECO's detailed routes, then the routes of what it
 # changed, by the reroute step again, and the cell list anew. The reroute reads the
-# extraction too, since the repaired database holds no global routes (EST-0005). On
-# run K8 the reroute left the 96 new buffers' nets open, since nothing gave them global
-# routes, so this step is not yet part of make eco.
+# extraction too, since the repaired database holds no global routes (EST-0005). This
+# step is not yet part of make eco: no run has taken it to a final database that the
+# sign-off command passed (runs K8 and K9).
 ECO_FIX_SPEF = $(ECO_WORK)/eco_spef_fix
 eco-fix:
 	mkdir -p $(ECO_FIX_SPEF)

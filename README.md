@@ -97,7 +97,7 @@ counts as signed off.
 | `make handoff RUN=NAME` | the hand-off views of the final database: sealed GDS, LEF, netlist with and without supply pins, SPEF and a Liberty model at each corner, SDC of each mode |
 | `make port-timing RUN=NAME` | the worst setup and hold slack of each board interface per mode and corner |
 | `make eco RUN=NAME` | the energy floor revision as an ECO on a routed base run, into `build/flow/NAME_eco`: synthesis of the patched copy, insertion and placement repair, three repair rounds and the last route on full global routes, detailed routing and the final stage |
-| `make eco-fix RUN=NAME` | buffering of the ECO's nets on the extraction of its detailed routes and their routes again, between `make eco-reroute` and `make eco-finish` (not yet part of `make eco`, since on run K8 it left its new buffers' nets open, see below) |
+| `make eco-fix RUN=NAME` | buffering of the ECO's nets on the extraction of its detailed routes and their routes again, between `make eco-reroute` and `make eco-finish` (not yet part of `make eco`, see below) |
 | `make pad-list RUN=NAME` | the pad list by edge for the hand-off, checked against the planned ring |
 | `make timing RUN=NAME` | slow-corner timing of the placed database in both modes |
 | `make check-floorplan RUN=NAME` | the project's own check of utilization, keep-out, pads, macros, scan chains, supplies and layers |
@@ -171,8 +171,10 @@ The step `make eco-fix`, added after release 1.0, buffers the ECO's nets
 beyond 200 um on that extraction and routes them again. On run K6's database,
 which is run c7's ECO up to its detailed route, it met every timing item (run
 K8), but it left the 96 nets of its new buffers open, since it wrote no global
-routes for them, so it is not part of `make eco` and no clean run has built
-it. The `cells_moved` goal of none fails with 8 base cells that the
+routes for them. The step now opens an incremental global route around its
+repair, and on another copy (run K9) the reroute routed those nets down to 2
+violations in eight passes before it was stopped at the session's end. The
+step is not part of `make eco`, and no clean run has built it. The `cells_moved` goal of none fails with 8 base cells that the
 repair rounds resized and the legalization moved. Giving such cells their old
 size back where they did not fit cost 0.8 to 1.5 ns at the changed ends in
 three runs (W4, K2 and K3).
