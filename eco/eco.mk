@@ -19,13 +19,14 @@ ECO_SOURCE ?= .
 ECO_PATCHES ?= eco/energy_floor_rtl.patch eco/energy_floor_tests.patch
 ECO_BASE_ODB = $(RESULTS)/5_route.odb
 
-.PHONY: eco eco-copy eco-synth eco-insert eco-reroute eco-finish
+.PHONY: eco eco-copy eco-synth eco-insert eco-reroute eco-fix eco-fix-route eco-finish
 
 eco:
 	$(MAKE) --no-print-directory eco-copy RUN=$(RUN) THREADS=$(THREADS)
 	$(MAKE) --no-print-directory eco-synth RUN=$(RUN) THREADS=$(THREADS)
 	$(MAKE) --no-print-directory eco-insert RUN=$(RUN) THREADS=$(THREADS)
 	$(MAKE) --no-print-directory eco-reroute RUN=$(RUN) THREADS=$(THREADS)
+	$(MAKE) --no-print-directory eco-fix RUN=$(RUN) THREADS=$(THREADS)
 	$(MAKE) --no-print-directory eco-finish RUN=$(RUN) THREADS=$(THREADS)
 
 # Copy of the project with the patches applied, and its design file for sign-off
@@ -49,7 +50,8 @@ eco-synth:
 
 # Changed registers, their cones, placement, clock leaves and repair on the base's
 # routed database, then three repair rounds and the last route on full global routes, each
-# in a session of its own (eco/route.tcl)
+# in a session of its own (eco/route.tcl). The rounds read the base's extraction for the
+# nets that the ECO left as they were.
 ECO_SESSION = REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) ECO_PATHS=$(CURDIR)/$(ECO_REPORTS)/5_4_eco_paths_steps.rpt $(OPENROAD)
 # Around the reserved region the core_clk leaves hold few free sinks: within 150 um the
 # 48 new flip-flops found room for 17 and within 250 um for 34 (runs K1 and K3).
@@ -58,10 +60,17 @@ ECO_REGION_ENDS ?= u_core.u_walk_corr.*
 ECO_REGION_REGISTERS ?= u_core.u_regs.*
 ECO_REGISTERS ?= eco/energy_floor_registers.txt
 ECO_STEP_ODB = $(ECO_RESULTS)/5_4_eco
+ECO_BASE_SPEF = $(ECO_WORK)/base_spef
 ECO_ROUTE = ECO_STEP=route ECO_CORNERS="slow fast" ECO_SDC=$(RESULTS)/5_route.sdc \
+  ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_SPEF_DIR=$(CURDIR)/$(ECO_BASE_SPEF) ECO_PARASITICS=$(CURDIR)/$(ECO_WORK)/eco_parasitics \
   MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(ROUTING_LAYER) $(ECO_SESSION) eco/route.tcl
 eco-insert:
 	rm -f $(ECO_REPORTS)/5_4_eco_paths_steps.rpt
+	mkdir -p $(ECO_BASE_SPEF)
+	HANDOFF_ODB=$(ECO_BASE_ODB) CORNER=slow_1p08V_125C RCX_RULES=$(HANDOFF_RCX_RULES) \
+	  HANDOFF_SPEF=$(ECO_BASE_SPEF)/slow.spef $(ECO_EXTRACTION) > $(ECO_LOG_DIR)/5_4_eco_base_spef_slow.log
+	HANDOFF_ODB=$(ECO_BASE_ODB) CORNER=fast_1p32V_m40C RCX_RULES=$(HANDOFF_RCX_RULES) \
+	  HANDOFF_SPEF=$(ECO_BASE_SPEF)/fast.spef $(ECO_EXTRACTION) > $(ECO_LOG_DIR)/5_4_eco_base_spef_fast.log
 	ECO_STEP=insert ECO_CORNERS="slow fast" ECO_SDC=$(RESULTS)/5_route.sdc ECO_IN=$(ECO_BASE_ODB) \
 	  ECO_BASE_SYNTH=$(RESULTS)/1_synth.odb ECO_SYNTH=$(ECO_RESULTS)/1_synth.odb \
 	  ECO_REGISTERS=$(ECO_REGISTERS) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) \
@@ -81,7 +90,7 @@ eco-insert:
 	  ECO_OUT=$(ECO_STEP_ODB)_round_3.odb ECO_STATE_OUT=$(ECO_STEP_ODB)_round_3_state.tcl \
 	  $(ECO_ROUTE) > $(ECO_LOG_DIR)/5_4_eco_round_3.log
 	ECO_ROUND=final ECO_IN=$(ECO_STEP_ODB)_round_3.odb ECO_STATE=$(ECO_STEP_ODB)_round_3_state.tcl \
-	  ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_OUT=$(ECO_STEP_ODB)_insert.odb ECO_STATE_OUT=$(ECO_STEP_ODB)_insert_state.tcl \
+	  ECO_OUT=$(ECO_STEP_ODB)_insert.odb ECO_STATE_OUT=$(ECO_STEP_ODB)_insert_state.tcl \
 	  $(ECO_ROUTE) > $(ECO_LOG_DIR)/5_4_eco_route.log
 	grep -h -E "^(ECO|Held|Repair cells|Wires|Nets with|Base cells|  (slow|fast|.*beyond))" \
 	  $(ECO_LOG_DIR)/5_4_eco_round_*.log $(ECO_LOG_DIR)/5_4_eco_route.log
@@ -102,9 +111,7 @@ eco-reroute:
 
 # Repair on the extraction of the ECO's detailed routes, then the routes of what it
 # changed, by the reroute step again, and the cell list anew. The reroute reads the
-# extraction too, since the repaired database holds no global routes (EST-0005). This
-# step is not yet part of make eco: no run has taken it to a final database that the
-# sign-off command passed (runs K8 and K9).
+# extraction too. A repair that gains no slack leaves the routed database as it was.
 ECO_FIX_SPEF = $(ECO_WORK)/eco_spef_fix
 eco-fix:
 	mkdir -p $(ECO_FIX_SPEF)
@@ -116,8 +123,16 @@ eco-fix:
 	ECO_STEP=fix ECO_CORNERS="slow fast" ECO_SDC=$(RESULTS)/5_route.sdc ECO_IN=$(ECO_RESULTS)/5_5_eco_route.odb \
 	  ECO_SPEF_DIR=$(CURDIR)/$(ECO_FIX_SPEF) ECO_STATE=$(ECO_STEP_ODB)_insert_state.tcl \
 	  ECO_STATE_OUT=$(ECO_STEP_ODB)_fix_state.tcl ECO_OUT=$(ECO_RESULTS)/5_7_eco_fix.odb \
-	  $(ECO_SESSION) eco/fix.tcl > $(ECO_LOG_DIR)/5_7_eco_fix.log
-	grep -E "^(ECO|Held|Repair cells|  (slow|fast))" $(ECO_LOG_DIR)/5_7_eco_fix.log
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(ROUTING_LAYER) $(ECO_SESSION) eco/fix.tcl > $(ECO_LOG_DIR)/5_7_eco_fix.log
+	grep -E "^(ECO|Held|Repair|  (slow|fast))" $(ECO_LOG_DIR)/5_7_eco_fix.log
+	if grep -q "^ECO repair on the extraction kept out" $(ECO_LOG_DIR)/5_7_eco_fix.log; then \
+	  echo "The routed database stays as it was"; \
+	else \
+	  $(MAKE) --no-print-directory eco-fix-route RUN=$(RUN) THREADS=$(THREADS); \
+	fi
+
+# Routes of what the repair on the extraction changed
+eco-fix-route:
 	ECO_BASE=$(ECO_RESULTS)/5_5_eco_route.odb ECO_LOCATIONS=$(ECO_WORK)/eco_fix_locations.txt $(OPENROAD) flow/eco/locations.tcl \
 	  > $(ECO_LOG_DIR)/5_7_eco_fix_locations.log
 	ECO_STEP=reroute ECO_CORNERS=slow ECO_SDC=$(RESULTS)/5_route.sdc ECO_IN=$(ECO_RESULTS)/5_7_eco_fix.odb \

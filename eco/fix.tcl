@@ -35,19 +35,49 @@ set_ends $changed_end_names
 puts "ECO cells: [llength $::created], touched nets: [dict size $::touched_nets]"
 report_ends "on the extraction"
 
-# Wire length, slew and capacitance on the extraction
-# The resizer's timing repair crashed (signal 11) in its first iteration on run K6's
-# extraction, with the base cells held, so this step buffers instead. The resizer
-# measures wire length between the pins, not along the routes, and the net that missed
-# on run K6 spans 290 um between its pins, so the ECO's nets are buffered beyond 200 um
-# here. Repair buffers and resized cells join the ECO cells and are legalized with the
-# base cells locked. The incremental global route gives the new nets the guides that
-# the reroute needs: without it run K8 left the 96 new buffers' nets open.
-set eco_wire_length 200
-global_route -start_incremental
-repair_eco none 1
-global_route -end_incremental -allow_congestion
-report_ends "after repair on the extraction"
+# Worst setup slack of every end, in ns
+proc worst_setup {} {
+  return [expr {[sta::worst_slack_cmd max] * 1e9}]
+}
+set before [worst_setup]
 
+# Wire length, slew, capacitance and sizes on the extraction
+# The resizer measures wire length between the pins, not along the routes, and the net
+# that missed on run K6 spans 290 um between its pins, so the ECO's nets are buffered
+# beyond 200 um here. Timing repair only sizes cells and swaps pins: with buffering and
+# buffer removal it crashed (signal 11) in its first iteration on the extraction of runs
+# K6 and K15, and sizing alone did not. The global routes of every net serve the nets
+# that the repair changes (RSZ-0074 without them), and the incremental global route
+# gives the new buffers' nets the guides that the reroute needs: without it run K8 left
+# the 96 new buffers' nets open. Repair buffers and resized cells join the ECO cells and
+# are legalized with the base cells locked.
+set eco_wire_length 200
+source [file join $eco_dir .. flow global_route.tcl]
+global_route -allow_congestion
+estimate_parasitics -global_routing
+foreach corner $::corners {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+}
+global_route -start_incremental
+repair_eco 0.1 1 -max_iterations 200 -skip_last_gasp -sequence sizeup,swap
+set routed [expr {![catch {global_route -end_incremental -allow_congestion} message]}]
+if {!$routed} {
+  puts "ECO incremental global route stopped: $message"
+}
+report_ends "after repair on the extraction"
+set after [worst_setup]
+
+# Repair kept only where it gains
+# On run K15's extraction the buffers beyond 200 um lengthened the worst path from
+# -0.289 to -0.459 ns, where on run K6's they took it from -0.864 to +0.124 ns in
+# sign-off (run K10). A step that loses slack, or whose new nets have no global routes,
+# leaves the routed database as it was.
+puts [format "ECO worst setup slack before repair %.3f ns, after %.3f ns" $before $after]
+if {$after <= $before || !$routed} {
+  puts "ECO repair on the extraction kept out: no gain"
+  file copy -force $::env(ECO_STATE) $::env(ECO_STATE_OUT)
+  file copy -force $::env(ECO_IN) $::env(ECO_OUT)
+  exit
+}
 write_state $::env(ECO_STATE_OUT)
 write_db $::env(ECO_OUT)

@@ -13,12 +13,111 @@ proc touch {net} {
   dict set ::touched_nets $net 1
 }
 
+# Base cells that repair resized in place, and those held at their size
+set ::base_resized [dict create]
+set ::base_held [dict create]
+
+# Chains of four or more setup repair buffers in series go again
+# In run K13's first round the setup repair strung 22 buffers in series between the
+# decoder's address and the loads that the base's counters share with it, which then
+# missed setup by 3.2 ns. Without buffering (run K14) it found no move for the read
+# multiplexer's 290 um net of the base into the patch of answer_value[11].
+proc remove_chains {masters} {
+  set buffers [dict create]
+  foreach inst [$::block getInsts] {
+    if {![dict exists $masters [$inst getName]] && [string match rebuffer* [$inst getName]]} {
+      dict set buffers $inst 1
+    }
+  }
+  set next [dict create]
+  set has_previous [dict create]
+  dict for {inst flag} $buffers {
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [dict exists $buffers [lindex $loads 0]]} {
+      dict set next $inst [lindex $loads 0]
+      dict set has_previous [lindex $loads 0] 1
+    }
+  }
+  set names {}
+  set chains 0
+  dict for {inst flag} $buffers {
+    if {[dict exists $has_previous $inst] || ![dict exists $next $inst]} continue
+    set chain [list $inst]
+    while {[dict exists $next [lindex $chain end]] && [llength $chain] <= [dict size $buffers]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] < 4} continue
+    incr chains
+    puts "  buffer chain of [llength $chain] removed: [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
+    foreach member $chain {
+      lappend names [$member getName]
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return $chains
+}
+
+# Resized base cells that overlap a base cell or leave the core take their old size back
+# Only the ECO's own cells may give way to a resized base cell, since legalization moves
+# them and never a base cell. Every base cell, resized or not, is an obstacle.
+proc restore_misfits {masters created_names} {
+  set db [ord::get_db]
+  set core [$::block getCoreArea]
+  set candidates {}
+  set obstacles {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} continue
+    if {[dict exists $created_names $name] && ![dict exists $::base_resized $name]} continue
+    set box [$inst getBBox]
+    lappend obstacles [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[[$inst getMaster] getName] ne [dict get $masters $name]} {
+      lappend candidates $inst
+    }
+  }
+  set misfits {}
+  foreach inst $candidates {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    set fits [expr {$x0 >= [$core xMin] && $x1 <= [$core xMax] && $y0 >= [$core yMin] && $y1 <= [$core yMax]}]
+    foreach obstacle $obstacles {
+      lassign $obstacle other ox0 oy0 ox1 oy1
+      if {$other eq $inst} continue
+      if {$ox0 < $x1 && $ox1 > $x0 && $oy0 < $y1 && $oy1 > $y0} {
+        set fits 0
+        break
+      }
+    }
+    if {!$fits} {
+      lappend misfits $inst
+    }
+  }
+  foreach inst $misfits {
+    set name [$inst getName]
+    puts "  [$inst getName]: [[$inst getMaster] getName] does not fit in place, back to [dict get $masters $name]"
+    $inst swapMaster [$db findMaster [dict get $masters $name]]
+  }
+  return $misfits
+}
+
 # Legalization with every base cell locked, and the new cells in held
 proc lock_base {{held {}}} {
   set ::locked {}
   set new [dict create]
   foreach inst $::created {
-    if {![dict exists $held $inst]} {
+    if {![dict exists $held $inst] && ![dict exists $::base_resized [$inst getName]]} {
       dict set new $inst 1
     }
   }
@@ -85,6 +184,56 @@ proc set_ends {pin_names} {
       }
     }
   }
+}
+
+# Ends that the ECO's nets reach
+# An end is reached where a touched net lies in its fan-in, or behind the clock pin of a
+# register on a touched clock leaf, whose launch and capture then move. A register or
+# macro reached at any other input ends the walk there. Pads pass it on to their ports.
+# Ends are named as the timer names them, without the database's escapes.
+proc reached_ends {} {
+  set ends [dict create]
+  set seen [dict create]
+  set queue [dict keys $::touched_nets]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    set net [lindex $queue $index]
+    if {[dict exists $seen $net] || [$net isSpecial]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        dict set ends [$bterm getName] 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      set name [string map {\\ {}} [$inst getName]]
+      set through 1
+      if {[$master getType] eq "CORE" || [$master isBlock]} {
+        if {[is_leaf $master]} {
+          set through [regexp {^(CLK|[AB]_CLK|GATE_?N?)$} $pin]
+          if {$through} {
+            foreach other [$inst getITerms] {
+              if {[$other isInputSignal]} {
+                dict set ends $name/[[$other getMTerm] getName] 1
+              }
+            }
+          } else {
+            dict set ends $name/$pin 1
+          }
+        }
+      }
+      if {!$through} continue
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend queue [$other getNet]
+        }
+      }
+    }
+  }
+  return $ends
 }
 
 # Touched nets whose global routes stray furthest beyond their pins
@@ -169,8 +318,15 @@ proc repair_eco {margin slew args} {
   foreach inst [$::block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  set created_names [dict create]
+  foreach inst $::created {
+    dict set created_names [$inst getName] 1
+  }
   set held_insts {}
   foreach inst [$::block getInsts] {
+    if {[dict exists $::base_held [$inst getName]]} {
+      dict unset new $inst
+    }
     if {![dict exists $new $inst] && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend held_insts $inst
@@ -178,94 +334,129 @@ proc repair_eco {margin slew args} {
   }
   puts "Held for repair: [llength $held_insts] cells"
 
-  # Setup repair sees every end, hold repair only the ECO's. With every other end set
-  # false for setup too, run K1's repair grew a chain of 44 buffers on a net that the
-  # decoder's address shares with the base counters, which then missed setup by 8.7 ns.
+  # Setup repair sees the ends that the ECO's nets reach, hold repair only the ECO's.
+  # With every other end set false for setup too, run K1's repair grew a chain of 44
+  # buffers on a net that the decoder's address shares with the base counters, which
+  # then missed setup by 8.7 ns. Seeing every end, the repair spent its iterations on
+  # the 1,275 base ends that the global routes' estimate reads below zero (down to
+  # -4.29 ns at uplink_data[1] in run K11's third round), which it could not change, and
+  # left the changed ends at -0.32 ns.
   set_false_path -hold -to $::other_ends
-
-  # Slew and capacitance on the ECO's own nets
-  # repair_design works on every net, so the nets off the ECO are held for it: only nets
-  # that an ECO cell drives stay free, and touched nets whose loads are all free. On run
-  # c3's ECO a new net had 35 loads (2.73 ns of slew against a limit of 2.51 ns), and
-  # the old cone's removal had taken a repair buffer, so that a NOR3 of the read
-  # multiplexer drove 0.15 pF to its patch gate. A net that stops the repair (RSZ-3006
-  # at a held load) is held as well and the repair runs again, at most five times. It
-  # runs on the placement estimate, since it stops with EST-0104 on the global routes
-  # while the incremental routing is open. The old cone's removal also takes the base's
-  # wire buffers on the long read paths of the register block, and the patch gates that
-  # replace them drove up to 0.14 pF over 450 um, so the ECO's nets are buffered beyond
-  # 300 um: on run c3's ECO the first round then started at -1.78 ns, against -2.38 ns
-  # without it. Buffering beyond 150 um started there too but added 422 buffers against
-  # 156, and left 1,010 ECO cells against 698. Its route kept 3,037 of its 3,077
-  # violations after five passes in one 200 um square of the north strip.
-  if {$slew} {
-    set drivers [dict create]
-    foreach inst $::created {
-      dict set drivers $inst 1
+  set reached [reached_ends]
+  set unreached {}
+  foreach end $::other_ends {
+    if {![dict exists $reached [get_full_name $end]]} {
+      lappend unreached $end
     }
-    set held_nets {}
-    foreach net [$::block getNets] {
-      if {[$net isSpecial] || [$net isDoNotTouch]} continue
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL" && [dict exists $drivers [$driver getInst]]} continue
-      if {[dict exists $::touched_nets $net]} {
-        set loads_free 1
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} continue
-          if {![dict exists $new [$iterm getInst]]} {
-            set loads_free 0
-            break
+  }
+  puts "Ends that the ECO's nets reach: [expr {[llength $::other_ends] - [llength $unreached]}] of [llength $::other_ends] other ends"
+  if {[llength $unreached]} {
+    set_false_path -setup -to $unreached
+  }
+
+  # A resized base cell keeps its new size only where it fits in its place, since
+  # legalization would move it otherwise. Giving such cells their old size back alone
+  # cost 0.8 to 1.5 ns at the changed ends (runs W4, K2 and K3), so they are held at
+  # their old size and the repair runs again, at most three times, to find another fix.
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    # Slew and capacitance on the ECO's own nets
+    # repair_design works on every net, so the nets off the ECO are held for it: only nets
+    # that an ECO cell drives stay free, and touched nets whose loads are all free. On run
+    # c3's ECO a new net had 35 loads (2.73 ns of slew against a limit of 2.51 ns), and
+    # the old cone's removal had taken a repair buffer, so that a NOR3 of the read
+    # multiplexer drove 0.15 pF to its patch gate. A net that stops the repair (RSZ-3006
+    # at a held load) is held as well and the repair runs again, at most five times. It
+    # runs on the placement estimate, since it stops with EST-0104 on the global routes
+    # while the incremental routing is open. The old cone's removal also takes the base's
+    # wire buffers on the long read paths of the register block, and the patch gates that
+    # replace them drove up to 0.14 pF over 450 um, so the ECO's nets are buffered beyond
+    # 300 um: on run c3's ECO the first round then started at -1.78 ns, against -2.38 ns
+    # without it. Buffering beyond 150 um started there too but added 422 buffers against
+    # 156, and left 1,010 ECO cells against 698. Its route kept 3,037 of its 3,077
+    # violations after five passes in one 200 um square of the north strip.
+    if {$slew} {
+      set drivers [dict create]
+      foreach inst $::created {
+        dict set drivers $inst 1
+      }
+      set held_nets {}
+      foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch]} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [dict exists $drivers [$driver getInst]]} continue
+        if {[dict exists $::touched_nets $net]} {
+          set loads_free 1
+          foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {![dict exists $new [$iterm getInst]]} {
+              set loads_free 0
+              break
+            }
           }
+          if {$loads_free} continue
         }
-        if {$loads_free} continue
+        $net setDoNotTouch 1
+        lappend held_nets $net
       }
-      $net setDoNotTouch 1
-      lappend held_nets $net
+      for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {repair_design -max_wire_length $::eco_wire_length -verbose} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+          break
+        }
+        puts "ECO repair of slew stopped: $message"
+        if {![regexp {insert buffer before loads for net (\S+)} $text -> name]} {
+          break
+        }
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+          break
+        }
+        $net setDoNotTouch 1
+        lappend held_nets $net
+      }
+      foreach net $held_nets {
+        $net setDoNotTouch 0
+      }
     }
-    for {set attempt 1} {$attempt <= 5} {incr attempt} {
-      utl::teeStringBegin
-      set failed [catch {repair_design -max_wire_length $::eco_wire_length -verbose} message]
-      set text [utl::teeStringEnd]
-      if {!$failed} {
-        break
-      }
-      puts "ECO repair of slew stopped: $message"
-      if {![regexp {insert buffer before loads for net (\S+)} $text -> name]} {
-        break
-      }
-      set net [$::block findNet $name]
-      if {$net eq "NULL"} {
-        break
-      }
-      $net setDoNotTouch 1
-      lappend held_nets $net
-    }
-    foreach net $held_nets {
-      $net setDoNotTouch 0
-    }
-  }
 
-  # A margin of none skips timing repair, leaving slew, capacitance and wire length.
-  set steps [expr {$margin eq "none" ? {} : {setup hold}}]
-  foreach step $steps {
-    if {$step eq "setup"} {
-      set failed [catch {repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose {*}$args} message]
-    } else {
-      set failed [catch {repair_timing -hold -hold_margin 0.05 -verbose} message]
+    # A margin of none skips timing repair, leaving slew, capacitance and wire length.
+    set steps [expr {$margin eq "none" ? {} : {setup hold}}]
+    foreach step $steps {
+      if {$step eq "setup"} {
+        set failed [catch {repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose {*}$args} message]
+      } else {
+        set failed [catch {repair_timing -hold -hold_margin 0.05 -verbose} message]
+      }
+      if {$failed} {
+        puts "ECO repair of $step stopped: $message"
+      }
     }
-    if {$failed} {
-      puts "ECO repair of $step stopped: $message"
+
+    set chains [remove_chains $masters]
+    set misfits [restore_misfits $masters $created_names]
+    if {![llength $misfits] && !$chains} {
+      break
     }
+    foreach inst $misfits {
+      dict set ::base_held [$inst getName] 1
+      dict unset new $inst
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_insts $inst
+      }
+    }
+    puts "Repair pass $pass: buffer chains removed $chains, resized base cells held at their old size [llength $misfits]"
   }
-  unset_path_exceptions -to $::other_ends
+  unset_path_exceptions -hold -to $::other_ends
+  if {[llength $unreached]} {
+    unset_path_exceptions -setup -to $unreached
+  }
   foreach inst $held_insts {
     $inst setDoNotTouch 0
   }
 
-  set created_names [dict create]
-  foreach inst $::created {
-    dict set created_names [$inst getName] 1
-  }
   set repair_cells 0
   set resized 0
   foreach inst [$::block getInsts] {
@@ -280,6 +471,7 @@ proc repair_eco {margin slew args} {
       }
     } elseif {[[$inst getMaster] getName] ne [dict get $masters $name] && ![dict exists $created_names $name]} {
       lappend ::created $inst
+      dict set ::base_resized $name 1
       incr resized
     }
   }
@@ -294,5 +486,7 @@ proc write_state {file} {
   puts $state "# ECO cells and changed ends, written by eco/repair.tcl"
   puts $state [list set created_names [lmap inst $::created {$inst getName}]]
   puts $state [list set changed_end_names [lmap pin $::changed_ends {get_full_name $pin}]]
+  puts $state [list set ::base_resized $::base_resized]
+  puts $state [list set ::base_held $::base_held]
   close $state
 }

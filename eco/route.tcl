@@ -45,7 +45,48 @@ foreach net [$block getNets] {
 puts "Wires destroyed: $destroyed"
 source [file join $eco_dir .. flow global_route.tcl]
 global_route -allow_congestion -verbose
-estimate_parasitics -global_routing
+
+# Base's extraction for the nets that the ECO left as they were
+# On the global routes' estimate alone, run K11's third round read 1,275 base ends below
+# zero, down to -4.29 ns at uplink_data[1], where the base's extraction meets every end,
+# and its repair spent the iterations there. So a net whose pins, cells and places equal
+# the base's takes the base's extraction, and only the others are estimated from their
+# global routes. Nets that the repair changes are estimated from their global routes.
+proc pin_places {net} {
+  set places {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend places [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] \
+      [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend places [list [$bterm getName]]
+  }
+  return [lsort $places]
+}
+
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $::env(ECO_BASE_ODB)
+set base_block [[$base_db getChip] getBlock]
+set spef_dir [file join $::env(ECO_PARASITICS) $::env(ECO_ROUND)]
+file mkdir $spef_dir
+set estimated_nets 0
+set nets_file [open $spef_dir/estimated_nets.txt w]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set base_net [$base_block findNet [$net getName]]
+  if {$base_net ne "NULL" && ![dict exists $::touched_nets $net] && [pin_places $net] eq [pin_places $base_net]} continue
+  puts $nets_file [$net getName]
+  incr estimated_nets
+}
+close $nets_file
+puts "Nets estimated from the global routes: $estimated_nets"
+estimate_parasitics -global_routing -spef_file $spef_dir/estimate.spef
+foreach corner $::corners {
+  puts [exec python3 [file join $eco_dir merge_spef.py] $::env(ECO_BASE_SPEF_DIR)/$corner.spef \
+    $spef_dir/estimate_$corner.spef $spef_dir/estimated_nets.txt $spef_dir/$corner.spef]
+  read_spef -corner $corner $spef_dir/$corner.spef
+}
 report_detours "on the global routes, $::env(ECO_ROUND)"
 report_ends "on the global routes, $::env(ECO_ROUND)"
 
@@ -57,7 +98,13 @@ report_ends "on the global routes, $::env(ECO_ROUND)"
 if {$::env(ECO_ROUND) ne "final"} {
   global_route -start_incremental
   repair_eco 0.2 0 -max_iterations 200 -skip_last_gasp
-  global_route -end_incremental -allow_congestion
+
+  # The router's incremental end stopped once on an edge whose usage had wrapped below
+  # zero (GRT-0229 in run K15's third round, after buffer chains were removed). Its
+  # routes serve only the repair, since the next session routes every net again.
+  if {[catch {global_route -end_incremental -allow_congestion} message]} {
+    puts "ECO incremental global route stopped: $message"
+  }
   write_state $::env(ECO_STATE_OUT)
   write_db $::env(ECO_OUT)
   exit
@@ -83,19 +130,6 @@ report_tns -min -digits 3
 # places or masters differ from the base's. It keeps the base's wire but the new guides
 # where the base's guides miss one of its pins, as on nets that the base's own repairs
 # on the routed database changed.
-proc pin_places {net} {
-  set places {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend places [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] \
-      [$inst getOrient] [[$inst getMaster] getName]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend places [list [$bterm getName]]
-  }
-  return [lsort $places]
-}
-
 proc guides_cover {net} {
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] found x y
@@ -117,9 +151,6 @@ proc guides_cover {net} {
   return 1
 }
 
-set base_db [odb::dbDatabase_create]
-odb::read_db $base_db $::env(ECO_BASE_ODB)
-set base_block [[$base_db getChip] getBlock]
 set tech [[ord::get_db] getTech]
 set kept 0
 set wires 0
@@ -160,12 +191,14 @@ foreach base_net [$base_block getNets] {
 }
 puts "Nets with the base's guides: $kept of $base_nets, with the base's wires: $wires"
 
-# Base cells locked
+# Base cells locked, resized ones too
 # The reroute step legalizes its antenna diodes with the flow's detailed placement, which
 # would move base cells beside them.
 set created_names [dict create]
 foreach inst $::created {
-  dict set created_names [$inst getName] 1
+  if {![dict exists $::base_resized [$inst getName]]} {
+    dict set created_names [$inst getName] 1
+  }
 }
 set locked 0
 foreach inst [$block getInsts] {
