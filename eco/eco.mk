@@ -111,7 +111,9 @@ eco-reroute:
 
 # Repair on the extraction of the ECO's detailed routes, then the routes of what it
 # changed, by the reroute step again, and the cell list anew. The reroute reads the
-# extraction too. A repair that gains no slack leaves the routed database as it was.
+# extraction too. A repair that gains no slack at the changed ends leaves the routed
+# database as it was, and so does a repair session that stops: the resizer crashed in
+# its first iteration on the extraction of runs K6 and K15 with its full move list.
 ECO_FIX_SPEF = $(ECO_WORK)/eco_spef_fix
 eco-fix:
 	mkdir -p $(ECO_FIX_SPEF)
@@ -123,7 +125,8 @@ eco-fix:
 	ECO_STEP=fix ECO_CORNERS="slow fast" ECO_SDC=$(RESULTS)/5_route.sdc ECO_IN=$(ECO_RESULTS)/5_5_eco_route.odb \
 	  ECO_SPEF_DIR=$(CURDIR)/$(ECO_FIX_SPEF) ECO_STATE=$(ECO_STEP_ODB)_insert_state.tcl \
 	  ECO_STATE_OUT=$(ECO_STEP_ODB)_fix_state.tcl ECO_OUT=$(ECO_RESULTS)/5_7_eco_fix.odb \
-	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(ROUTING_LAYER) $(ECO_SESSION) eco/fix.tcl > $(ECO_LOG_DIR)/5_7_eco_fix.log
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(ROUTING_LAYER) $(ECO_SESSION) eco/fix.tcl > $(ECO_LOG_DIR)/5_7_eco_fix.log \
+	  || echo "ECO repair on the extraction kept out: the step stopped" >> $(ECO_LOG_DIR)/5_7_eco_fix.log
 	grep -E "^(ECO|Held|Repair|  (slow|fast))" $(ECO_LOG_DIR)/5_7_eco_fix.log
 	if grep -q "^ECO repair on the extraction kept out" $(ECO_LOG_DIR)/5_7_eco_fix.log; then \
 	  echo "The routed database stays as it was"; \

@@ -35,18 +35,21 @@ set_ends $changed_end_names
 puts "ECO cells: [llength $::created], touched nets: [dict size $::touched_nets]"
 report_ends "on the extraction"
 
-# Worst setup slack of every end, in ns
+# Worst setup slack of the changed ends at the slow corner
+# Every end would not serve, since this constraint file times the uplink outputs
+# against an ideal clock, at -4.196 ns on run K15's database.
 proc worst_setup {} {
-  return [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set path [lindex [find_timing_paths -to $::changed_ends -path_delay max -corner slow] 0]
+  return [get_property $path slack]
 }
 set before [worst_setup]
 
 # Wire length, slew, capacitance and sizes on the extraction
 # The resizer measures wire length between the pins, not along the routes, and the net
 # that missed on run K6 spans 290 um between its pins, so the ECO's nets are buffered
-# beyond 200 um here. Timing repair only sizes cells and swaps pins: with buffering and
-# buffer removal it crashed (signal 11) in its first iteration on the extraction of runs
-# K6 and K15, and sizing alone did not. The global routes of every net serve the nets
+# beyond 200 um here. Timing repair sizes, swaps pins and buffers: with buffer removal,
+# cloning and load splitting as well it crashed (signal 11) in its first iteration on
+# the extraction of runs K6 and K15, and without them it did not. The global routes of every net serve the nets
 # that the repair changes (RSZ-0074 without them), and the incremental global route
 # gives the new buffers' nets the guides that the reroute needs: without it run K8 left
 # the 96 new buffers' nets open. Repair buffers and resized cells join the ECO cells and
@@ -59,7 +62,7 @@ foreach corner $::corners {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
 }
 global_route -start_incremental
-repair_eco 0.1 1 -max_iterations 200 -skip_last_gasp -sequence sizeup,swap
+repair_eco 0.1 1 -max_iterations 200 -skip_last_gasp -sequence sizeup,swap,buffer
 set routed [expr {![catch {global_route -end_incremental -allow_congestion} message]}]
 if {!$routed} {
   puts "ECO incremental global route stopped: $message"
@@ -68,8 +71,8 @@ report_ends "after repair on the extraction"
 set after [worst_setup]
 
 # Repair kept only where it gains
-# On run K15's extraction the buffers beyond 200 um lengthened the worst path from
-# -0.289 to -0.459 ns, where on run K6's they took it from -0.864 to +0.124 ns in
+# On run K15's extraction the buffers beyond 200 um alone lengthened the worst path
+# from -0.289 to -0.459 ns, where on run K6's they took it from -0.864 to +0.124 ns in
 # sign-off (run K10). A step that loses slack, or whose new nets have no global routes,
 # leaves the routed database as it was.
 puts [format "ECO worst setup slack before repair %.3f ns, after %.3f ns" $before $after]
