@@ -928,7 +928,9 @@ pointer (2 bits) and count (3 bits) in ``walk_corr`` and the decoder's answer
 register (32 bits). Every other existing register keeps its input logic,
 and the new cells load some existing nets, among them
 ``close_valid``, ``close_energy``, the decoder's register port and the counter
-clear.
+clear. Every existing cell keeps its place and orientation. Timing repair may
+give an existing cell a larger size only where that size fits in its place,
+and buffers or sizes the new cells elsewhere.
 
 Each new flip-flop joins the nearest existing leaf net of the ``core_clk``
 tree that has fewer than 8 sinks, so that no clock net exceeds Liberty's

@@ -61,6 +61,12 @@ c3j_eco  542e4ed  ECO route   -0.078    not read  +0.118     0         0        
 c3n_eco  392fcbc  ECO fix     met       not read  not read   0         96 open  not read    K6 through make eco-fix (K8); new buffers' nets left open
 c7       7808702  sign-off    +0.206    0.000     +0.054     0         0        859,520     release 1.0, base level of make signoff from a clean clone: SIGNOFF PASS seb
 c7_eco   7808702  sign-off    -0.822    -0.822    +0.054     0         0        865,930     release 1.0, ECO level in the same run: one answer register bit short
+c3q_eco  b4d1f39  sign-off    +0.124    0.000     +0.054     0         0        not read    K6 through make eco-fix with global routes (K10); 10 base cells moved
+c3s_eco  trial    sign-off    -4.282    not read  +0.017     0         0        not read    resized base cells that do not fit held, repair again (K11); none moved
+c3t_eco  trial    ECO insert  -0.885    not read  +0.117     0         not run  not read    K11 with setup repair on the ends the ECO reaches (K12)
+c3u_eco  trial    ECO insert  -2.009    not read  +0.207     0         not run  not read    K12 with the base's extraction for unchanged nets (K13); stopped
+c3v_eco  trial    ECO insert  -0.305    not read  +0.207     0         not run  not read    K13 without buffering in setup repair (K14)
+c3y_eco  33f48e2  sign-off    -0.289    -2.268    +0.002     0         0        not read    K13 with buffer chains removed (K15); no base cell moved
 =======  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
 
 Runs f2 to f14 give slack after the clock tree (slow setup, fast hold, placement
@@ -110,7 +116,11 @@ to K6, the last route session's or, for stopped runs, the last repair round's,
 and c3k_eco the sign-off command's on its final database (record
 ``eco-region``). A trial's changes are named in the record, and each kept one
 went into commit 542e4ed. Run c3n_eco gives the sign-off command's verdict on
-the timing items and its open nets. Runs c7 and c7_eco give the sign-off
+the timing items and its open nets. Runs c3q_eco to c3y_eco are runs K10 to
+K15 (record ``eco-moves``): the sign-off command's figures on the final
+databases of K10, K11 and K15, with some groups left out, and for the others
+the changed ends on the last route session's global routes or, for K13, its
+third round's start. Runs c7 and c7_eco give the sign-off
 command's figures on the two final databases of release 1.0 (record
 ``c7-release``). Runs pl1 and pl2 give the global-route stage's own report
 on c2a's clock tree, with the working-tree change of
