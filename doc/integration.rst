@@ -4,7 +4,7 @@ Falakro-SEB integration notes
 Falakro-SEB is delivered as a complete pad-limited chip, ``seb_chip``, with
 its 64-pad ring, seal ring and fill. These notes give chip assembly and the
 board designer what they need beyond the interface document. The pad order
-and the board-side slacks are from run c7, release 1.0, on the final
+and the board-side slacks are from run c8, release 1.1, on the final
 databases of the base chip and of the energy floor revision, the pad list
 check's and the port timing target's on their extracted parasitics. The notes on
 the hand-off views describe their first build on run f18. None of the figures
@@ -16,7 +16,7 @@ Pads by edge
 Pads are listed west and east from south to north, south and north from west
 to east. Each pad instance is named ``u_pad_<edge><position>_<signal>``, for
 example ``u_pad_e07_uplink_clk``. The pad list check that ``make pad-list``
-runs finds every pad of both of run c7's final databases in this order, on
+runs finds every pad of both of run c8's final databases in this order, on
 its port's net and with its port's direction. The ECO changes no pad.
 
 =====  ============================================================================================
@@ -84,21 +84,21 @@ function mode by a maximum delay of 7.5 ns alone, so they have no hold check
 there. The core clock row holds every path that ``core_clk`` captures.
 
 =======================  =========  =========  =========  ===========  ===========  ===========
-\                        \          Base, run c7          ECO, run c7_eco           \
+\                        \          Base, run c8          ECO, run c8_eco           \
 -----------------------  ---------  --------------------  ------------------------  -----------
 Interface                Check      Slow       Fast       Slow         Fast         Source
 =======================  =========  =========  =========  ===========  ===========  ===========
 front-end links          setup      0.845      3.496      0.845        3.496        port timing
 front-end links          hold       0.124      0.602      0.124        0.602        port timing
-downlink                 setup      4.415      8.252      4.410        8.249        port timing
-downlink                 hold       4.148      2.832      4.140        2.829        port timing
+downlink                 setup      4.415      8.252      4.399        8.243        port timing
+downlink                 hold       4.148      2.832      4.148        2.830        port timing
 uplink                   setup      0.228      0.840      0.228        0.840        port timing
 uplink                   hold       4.503      4.831      4.503        4.831        port timing
-core clock               setup      0.206      4.545      -0.822       4.485        port timing
-core clock               hold       0.153      0.054      0.165        0.054        port timing
-reset                    recovery   1.140      5.067      0.970        5.009        port timing
+core clock               setup      0.206      4.545      -0.254       4.524        port timing
+core clock               hold       0.153      0.054      0.121        0.001        port timing
+reset                    recovery   1.140      5.067      1.023        5.028        port timing
 reset                    removal    not timed  not timed  not timed    not timed    constraints
-pause                    max delay  1.566      5.175      1.553        5.171        port timing
+pause                    max delay  1.566      5.175      1.560        5.173        port timing
 pause                    hold       not timed  not timed  not timed    not timed    constraints
 interrupt                max delay  1.126      4.832      1.126        4.832        port timing
 interrupt                hold       not timed  not timed  not timed    not timed    constraints
@@ -106,29 +106,30 @@ scan in, shift mode      setup      15.120     15.051     15.120       15.051   
 scan in, shift mode      hold       1.030      0.351      1.030        0.351        port timing
 scan enable, shift mode  setup      9.648      12.872     9.642        12.869       port timing
 scan enable, shift mode  hold       1.107      0.306      1.109        0.307        port timing
-scan out, shift mode     setup      30.233     35.762     30.232       35.760       port timing
-scan out, shift mode     hold       7.558      2.939      7.571        2.946        port timing
-reset, shift mode        recovery   10.946     13.592     10.713       13.513       port timing
-reset, shift mode        removal    0.813      0.127      1.133        0.243        port timing
+scan out, shift mode     setup      30.233     35.762     30.233       35.763       port timing
+scan out, shift mode     hold       7.558      2.939      7.576        2.948        port timing
+reset, shift mode        recovery   10.946     13.592     10.750       13.526       port timing
+reset, shift mode        removal    0.813      0.127      1.084        0.224        port timing
 =======================  =========  =========  =========  ===========  ===========  ===========
 
 Slow is the corner slow_1p08V_125C and fast the corner fast_1p32V_m40C. The
-figures are from ``make port-timing RUN=c7``, which times each interface
+figures are from ``make port-timing RUN=c8``, which times each interface
 from or to its ports on the final database, one corner a session, here with
 the hand-off SPEF of each corner (the same extraction rules and corner
 scaling as the sign-off command). On run f18 the same target gave every
 figure within 1 ps of the command's own endpoint slacks, and on run c4 its
 core clock figures equal the command's worst slacks (+0.206 ns slow setup,
 +0.054 ns fast hold). Run c4's four logs are line for line those of run c3.
-Run c7's base figures equal run c4's. The ECO columns are from the same
-target on the ECO level's final database inside the same run, ``make
-port-timing RUN=c7_eco``.
+The base figures of runs c7 and c8 equal run c4's. The ECO columns are from the
+same target on the ECO level's final database inside the same run, ``make
+port-timing RUN=c8_eco``.
 
 No port path misses on either database. The thinnest board margin is the
 uplink's setup at the slow corner, +0.228 ns on ``uplink_data[1]`` before and
-after the ECO. The core clock misses on the ECO database by 0.822 ns at the
-slow corner, on one bit of the decoder's answer register (see the README's
-open items), and that path lies inside the chip, from ``packet_held[44]``.
+after the ECO. The core clock misses on the ECO database by 0.254 ns at the
+slow corner, on 15 bits of the decoder's answer register (see the README's
+open items), and those paths lie inside the chip, from ``packet_held[42]``.
+Its hold is met there by +0.001 ns at the fast corner.
 
 Hand-off views
 --------------
@@ -136,10 +137,10 @@ Hand-off views
 ``make handoff RUN=<run>`` writes the hand-off views of a run's final database
 into the folder ``HANDOFF_OUT``, by default the run's ``handoff`` folder. Each
 kind of view and each corner is written in an OpenROAD session of its own, and
-the target fails if any file is missing or empty. In run c7, release 1.0,
+the target fails if any file is missing or empty. In run c8, release 1.1,
 ``make signoff`` wrote the views of both databases, the base chip's into
-``build/flow/c7/handoff`` and the energy floor revision's into
-``build/flow/c7_eco/handoff``, each with every file of the table below.
+``build/flow/c8/handoff`` and the energy floor revision's into
+``build/flow/c8_eco/handoff``, each with every file of the table below.
 
 =================================  ===========================================================================
 File                               Content

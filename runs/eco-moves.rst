@@ -1,4 +1,4 @@
-Runs K10 to K15: base cells kept in place, and repair on the extraction
+Runs K10 to K16: base cells kept in place, and repair on the extraction
 ======================================================================
 
 These runs take the energy floor ECO on run c3's routed database, which the
@@ -133,6 +133,19 @@ its repair only where the changed ends' worst setup slack gains. The worst
 slack over every end does not serve as that measure, since the route step's
 constraint file times the uplink outputs against an ideal clock, at -4.196 ns
 on K15's database.
+
+Release run c8 and run K16
+--------------------------
+
+Run c8 (record ``c8-release``) repeated K15 up to the last global routes, and
+its detailed route read -0.254 ns at the changed ends on the extraction. Its
+repair on the extraction reached -0.138 and -0.160 ns after its first two
+passes, but each pass rebuilt a chain of setup repair buffers on the same
+net, and the third pass's chain of 15 was removed after the last repair, so
+the changed ends read -0.595 ns and the step kept its repair out. Run K16
+took c8's routed database through the same step with one more setup repair
+by sizing alone after the third pass. The changed ends then read -0.450 ns,
+still below the -0.254 ns before the repair, so that change stays out.
 
 Results
 -------

@@ -67,6 +67,8 @@ c3t_eco  trial    ECO insert  -0.885    not read  +0.117     0         not run  
 c3u_eco  trial    ECO insert  -2.009    not read  +0.207     0         not run  not read    K12 with the base's extraction for unchanged nets (K13); stopped
 c3v_eco  trial    ECO insert  -0.305    not read  +0.207     0         not run  not read    K13 without buffering in setup repair (K14)
 c3y_eco  33f48e2  sign-off    -0.289    -2.268    +0.002     0         0        not read    K13 with buffer chains removed (K15); no base cell moved
+c8       3111b58  sign-off    +0.206    0.000     +0.054     0         0        859,516     release 1.1, base level of make signoff from a clean clone: SIGNOFF PASS seb
+c8_eco   3111b58  sign-off    -0.254    -1.667    +0.001     0         0        866,142     release 1.1, ECO level in the same run: SIGNOFF OPEN, no base cell moved
 =======  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
 
 Runs f2 to f14 give slack after the clock tree (slow setup, fast hold, placement
@@ -120,7 +122,8 @@ the timing items and its open nets. Runs c3q_eco to c3y_eco are runs K10 to
 K15 (record ``eco-moves``): the sign-off command's figures on the final
 databases of K10, K11 and K15, with some groups left out, and for the others
 the changed ends on the last route session's global routes or, for K13, its
-third round's start. Runs c7 and c7_eco give the sign-off
+third round's start. Runs c8 and c8_eco give the sign-off command's figures on
+the two final databases of release 1.1 (record ``c8-release``). Runs c7 and c7_eco give the sign-off
 command's figures on the two final databases of release 1.0 (record
 ``c7-release``). Runs pl1 and pl2 give the global-route stage's own report
 on c2a's clock tree, with the working-tree change of

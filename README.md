@@ -9,10 +9,10 @@ two-bit downlink carries configuration packets in, and read answers travel
 back on the uplink. The chip is built flat in IHP SG13G2 with a 64-pad ring,
 nine SRAM macros and a 133 MHz core clock.
 
-![Routed chip with the energy floor revision, run c7](runs/c7-eco-routed.png)
+![Routed chip with the energy floor revision, run c8](runs/c8-eco-routed.png)
 
 The picture shows the final database of the energy floor revision from run
-c7: the pad ring, the west column of six two-port macros with the link strips
+c8: the pad ring, the west column of six two-port macros with the link strips
 beside it, the calibration pair against the east edge, the walk table, and
 the empty keep-out at the northeast corner. The signal routing (magenta) is
 densest in the channels between the macro pairs and over the clusterer east
@@ -21,49 +21,50 @@ walk table and the mouth of the output FIFO's channel and beside the
 registers whose input they change, and at this scale the picture shows no
 difference from the base's.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 7808702. Run c7 built it with `make signoff RUN=c7
+Release 1.1 is commit 3111b58. Run c8 built it with `make signoff RUN=c8
 THREADS=8` in a fresh clone with an empty build folder, from synthesis through
-both levels' sign-off in one run of 5 hours 7 minutes (runs/c7-release.rst).
-The clone started at commit e008fb4 and was brought forward to 542e4ed while
-its base stages ran, before its ECO level began, and to 7808702 during the
-ECO's insert step. The commits in between change the ECO's scripts, the
-revision's RTL patch, documents and records, none of which the base stages
-read, and 7808702 adds only the ECO level's recorded figures, which its
-sign-off command read at its end. The base stages gave run c4's database
-again, down to the same layout picture.
+both levels' sign-off in one run of 5 hours 11 minutes (runs/c8-release.rst). The
+clone started at commit b4d1f39 and was brought forward three times while it
+ran: to 33f48e2 before its ECO level began, to 0a550db before the ECO's
+repair on the extraction began, which is all that commit changes, and to
+3111b58, which changes only the ECO level's recorded figures and pending
+list, before its sign-off command started. No commit in between changes a
+file that the base stages read, and the base's routed database is run c7's,
+byte for byte. Release 1.0 was commit 7808702 (run c7, runs/c7-release.rst).
 
-| Level | Verdict of the sign-off command in run c7 |
+| Level | Verdict of the sign-off command in run c8 |
 |---|---|
 | Base chip, `seb` | `SIGNOFF PASS seb: 31 passed; not applicable: frozen, rebuilt, levels` |
-| Energy floor revision, `seb_eco` | `SIGNOFF FAIL seb_eco (not signed off): 29 passed; failed: slack, goals; not applicable: rebuilt, levels, faults` |
+| Energy floor revision, `seb_eco` | `SIGNOFF OPEN seb_eco (not signed off): 30 passed; open: slack; not applicable: rebuilt, levels, faults` |
 
 The base chip is signed off. The energy floor revision is released from run
-c7's ECO database and is not signed off. One bit of the answer register misses
-setup by 0.822 ns at the slow corner, and the ECO moves 8 base cells against
-its goal of none. Both misses stand in signoff/pending, with the base's three
-open items. The netlist synthesizes to 25,967 standard cells of 561,063 um2
-for the base (without the 9,266 buffers that the floorplan step removes), in a
-core of 1,542.24 x 1,542.24 um and a die of 2,268.00 x 2,268.00 um, filled to
-53.2% at the start.
+c8's ECO database and is not signed off. It moves no base cell now, and 15
+of 14,195 endpoints, all on the decoder's answer register, miss setup by up
+to 0.254 ns at the slow corner, against one endpoint by 0.822 ns and 8 moved
+cells in release 1.0. That miss stands in signoff/pending, with the base's
+three open items. The netlist synthesizes to 25,967 standard cells of 561,063
+um2 for the base (without the 9,266 buffers that the floorplan step removes),
+in a core of 1,542.24 x 1,542.24 um and a die of 2,268.00 x 2,268.00 um,
+filled to 53.2% at the start.
 
-| Target | Specification | Base, run c7 | Revision, run c7_eco |
+| Target | Specification | Base, run c8 | Revision, run c8_eco |
 |---|---|---|---|
-| Core clock, slow corner | 7.5 ns (133 MHz) | met, WNS +0.206 ns, TNS 0 | missed on one endpoint: -0.822 ns at `answer_value[11]`, 1 of 14,195 endpoints |
+| Core clock, slow corner | 7.5 ns (133 MHz) | met, WNS +0.206 ns, TNS 0 | missed on 15 of 14,195 endpoints, by up to 0.254 ns at `answer_value[30]`, 1.667 ns in all |
 | Setup, typical and fast corners | no negative slack | +0.636 ns typical, +0.840 ns fast | +0.636 ns typical, +0.840 ns fast |
-| Hold, every corner, both modes | no negative slack | met, smallest +0.054 ns (fast), +0.124 ns (slow) | met, smallest +0.054 ns (fast), +0.124 ns (slow) |
+| Hold, every corner, both modes | no negative slack | met, smallest +0.054 ns (fast), +0.124 ns (slow) | met, smallest +0.001 ns (fast), +0.121 ns (slow), into the walk table's address |
 | Uplink output setup and hold | 6 ns and 2 ns at the board | met, setup +0.228 ns on `uplink_data[1]`, hold +4.503 ns (slow) | met, the same figures |
 | Link and downlink inputs | 1.0 to 4.5 ns and 2 to 9 ns | met, smallest slack +0.124 ns (link hold, slow) | met, smallest slack +0.124 ns (link hold, slow) |
-| Shift mode | timed at 20 MHz | met, setup +9.648 ns, hold +0.054 ns | met, setup +9.642 ns, hold +0.054 ns |
+| Shift mode | timed at 20 MHz | met, setup +9.648 ns, hold +0.054 ns | met, setup +9.642 ns, hold +0.001 ns |
 | core_clk tree | 2.25 ns latest, 0.25 ns skew (specification) | 2.377 to 3.497 ns, 1.119 ns skew, slow corner; the two latest are clusterer registers that the useful-skew step delays on purpose | not run on this level |
 | Hits lost, sustained workload | 0 | 0 | 0 |
 | Sustained throughput | at least 12.8 Mhits/s | 12.8 Mhits/s | 12.8 Mhits/s |
 | Mutants, coverage | as the command's bars | passed | passed |
 | Gate-level simulation, equivalence | pass | passed | passed |
 | Static IR drop | 3% per rail | passed | passed |
-| Cells | about 30,000, ceiling 60,000 | 25,967 at synthesis (delay mapping) | 529 added and 117 removed against the base, as the command counts them |
-| Cells moved by the ECO | none (goal of this level) | not applicable | 8, goal missed |
+| Cells | about 30,000, ceiling 60,000 | 25,967 at synthesis (delay mapping) | 543 added, 117 removed and 7 resized against the base, as the command counts them |
+| Cells moved by the ECO | none (goal of this level) | not applicable | none, goal met |
 | Keep-out, pads, macros, scan chains, SRAM pins | as planned | 17 of 18 floorplan checks pass; SRAM pins fail at 192.4 um of 100 | outline, pins, pin order and macros as in the base (frozen group passed); floorplan check not run |
 | Global routing overflow | none | 0 | 0 |
 | Detailed routing violations | none | 0, routing group passed | 0, routing group passed |
@@ -126,7 +127,7 @@ each run that decided something.
 
 ## Open items
 
-Runs c3, c4 and c7 close setup at every corner on the base chip. Three rounds of the scripted
+Runs c3, c4, c7 and c8 close setup at every corner on the base chip. Three rounds of the scripted
 repairs on the routed database, each on a fresh extraction and with the
 useful-skew step, took the clusterer's eviction flag from -1.626 ns to
 +0.206 ns worst slack over the chip, where run c2a's single round had left
@@ -159,21 +160,24 @@ netlist, flip-flops on copied clock leaf drivers, a reset buffer driving 41
 pins, and base counters 8.7 ns short behind a repair chain that the rounds had
 grown because they set every other end false.
 
-Two misses are left on the revision. One bit of the decoder's answer register,
-`answer_value[11]`, misses setup by 0.822 ns at the slow corner, the only
-endpoint of 14,195 that does. Its path runs through a NAND4 of the base's read
-multiplexer. The ECO's repair resized that gate's load, 290 um away, and the
-reroute of the net between them strayed 114 um beyond its pins, so the NAND4
-now drives 139.5 fF with 2.48 ns of slew. The repair rounds judge global
-routes, and no step repairs on the extraction of the ECO's detailed routes.
-The step `make eco-fix`, added after release 1.0, buffers the ECO's nets
-beyond 200 um on that extraction and routes them again. On run K6's database,
-which is run c7's ECO up to its detailed route, it met every timing item (run
-K8), but it left the 96 nets of its new buffers open, since it wrote no global
-routes for them. The step now opens an incremental global route around its
-repair, and on another copy (run K9) the reroute routed those nets down to 2
-violations in eight passes before it was stopped at the session's end. The
-step is not part of `make eco`, and no clean run has built it. The `cells_moved` goal of none fails with 8 base cells that the
-repair rounds resized and the legalization moved. Giving such cells their old
-size back where they did not fit cost 0.8 to 1.5 ns at the changed ends in
-three runs (W4, K2 and K3).
+One miss is left on the revision. Fifteen bits of the decoder's answer
+register miss setup at the slow corner, by up to 0.254 ns and 1.667 ns in all
+(run c8_eco). Their paths run from the decoder's address through base cells
+that the ECO may not move and whose larger sizes do not fit in their places,
+among them the buffer `fanout17857`, a buf_1 that drives 117 fF. Three
+approaches have been taken to it, each with its best figure on a final
+database (runs/eco-moves.rst):
+
+| Approach | Runs | Setup, slow corner | Base cells moved |
+|---|---|---|---|
+| Repair rounds on global routes, resized base cells legalized | c7 (release 1.0) | -0.822 ns, 1 endpoint | 8 |
+| The above, then buffering on the extraction of the detailed routes | K10 | +0.124 ns, met | 10 |
+| Resized base cells held where they do not fit, rounds on the base's extraction, setup repair without buffer chains, repair on the extraction kept only where it gains | K15, c8 | -0.254 ns, 15 endpoints | 0 |
+
+So the timing met only where base cells moved, and no base cell moves where
+the timing misses. What limits the third approach is the room around the
+base cells on the decoder's address paths, and the resizer's timing repair on
+the extraction, which crashed with its full move list, and which with
+sizing, pin swaps and buffering rebuilt a chain of 15 buffers on one net in
+each pass, so that run c8's repair on the extraction lost slack and was kept
+out.
