@@ -162,6 +162,10 @@ the same way. On run f18 each file matches the command's SPEF of its corner in
 every net's total capacitance to within 0.001%, and the typical file is the
 flow's own final SPEF. Each timing model is written with only its corner's
 Liberty loaded, from the function-mode constraints and that corner's SPEF. The
+board drivers of those constraints are left out, so that each input takes an
+ideal edge and the integrator's own drivers are not counted twice. On run c8's
+final database this took the fast model's delay from core_clk to error_irq from
+2.96 ns to 2.90 ns at 1 pF. The
 four supply ports appear in the models as plain inputs. The abstract's
 obstructions cover the whole core, the keep-out included, which the database
 blocks on Metal1 to Metal5, so parts that chip assembly adds there go into the
