@@ -6,6 +6,7 @@ source [file join $eco_dir repair.tcl]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set list_file [open $::env(ECO_CELLS) w]
+guard_diodes
 
 # Both synthesized netlists
 set base_db [odb::dbDatabase_create]
@@ -969,6 +970,7 @@ while {[llength $front]} {
     if {$driver ne "NULL" && [is_leaf [[$driver getInst] getMaster]]} continue
     foreach diode $diodes {
       puts $list_file "removed [$diode getName] [[$diode getMaster] getName] antenna diode of a removed net"
+      dict unset ::diode_guards [$diode getName]
       odb::dbInst_destroy $diode
     }
     if {$driver ne "NULL"} {
@@ -1023,10 +1025,15 @@ foreach entry $diode_numbers {
   for {set free 1} {[dict exists $taken $free]} {incr free} {}
   dict set taken $free 1
   puts $list_file "renamed ANTENNA_$free [[$inst getMaster] getName] from [$inst getName]"
+  if {[dict exists $::diode_guards [$inst getName]]} {
+    dict set ::diode_guards ANTENNA_$free [dict get $::diode_guards [$inst getName]]
+    dict unset ::diode_guards [$inst getName]
+  }
   $inst rename ANTENNA_$free
   incr renamed
 }
 puts "Antenna diodes renamed into gaps: $renamed"
+follow_diodes
 
 # Changed and new ends of the routed database against the ECO netlist
 # Both are simulated on the wide patterns, the routed database with its own cells:

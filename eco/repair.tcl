@@ -17,6 +17,67 @@ proc touch {net} {
 set ::base_resized [dict create]
 set ::base_held [dict create]
 
+# Antenna diodes follow the gates they guard
+# The resizer moves loads below its new buffers and leaves antenna diodes on the net
+# where they were. On run c8's ECO two diodes of the decoder's address stayed on a
+# buf_1's net after their gates had gone below a new buffer, one of them 245 um away,
+# and that net's 115 fF cost the worst path 0.63 ns. Each diode is tied to the nearest
+# gate input of its net when first seen, and goes with that input to whatever net it is
+# on after an edit. Diodes are told by name.
+set ::diode_guards [dict create]
+
+proc is_diode {inst} {
+  return [string match sg13g2_antenna* [[$inst getMaster] getName]]
+}
+
+proc guard_diodes {} {
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![is_diode $inst] || [dict exists $::diode_guards $name]} continue
+    set diode [$inst findITerm A]
+    set net [$diode getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    set guard {}
+    set nearest 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [is_diode [$iterm getInst]]} continue
+      lassign [$iterm getAvgXY] found gate_x gate_y
+      if {!$found} continue
+      set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+      if {![llength $guard] || $distance < $nearest} {
+        set guard [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        set nearest $distance
+      }
+    }
+    if {[llength $guard]} {
+      dict set ::diode_guards $name $guard
+    }
+  }
+}
+
+proc follow_diodes {} {
+  set moved 0
+  dict for {name guard} $::diode_guards {
+    set inst [$::block findInst $name]
+    lassign $guard gate_name pin
+    set gate [$::block findInst $gate_name]
+    if {$inst eq "NULL" || $gate eq "NULL"} continue
+    set gate_net [[$gate findITerm $pin] getNet]
+    set diode [$inst findITerm A]
+    set net [$diode getNet]
+    if {$gate_net eq "NULL" || $gate_net eq $net} continue
+    $diode disconnect
+    $diode connect $gate_net
+    if {$net ne "NULL"} {
+      touch $net
+    }
+    touch $gate_net
+    incr moved
+  }
+  puts "Antenna diodes moved to their gate's net: $moved"
+}
+
 # Chains of four or more setup repair buffers in series go again
 # In run K13's first round the setup repair strung 22 buffers in series between the
 # decoder's address and the loads that the base's counters share with it, which then
@@ -302,6 +363,7 @@ if {[info exists ::env(ECO_WIRE_LENGTH)]} {
   set eco_wire_length $::env(ECO_WIRE_LENGTH)
 }
 proc repair_eco {margin slew args} {
+  guard_diodes
   set new [dict create]
   foreach inst $::created {
     dict set new $inst 1
@@ -476,6 +538,7 @@ proc repair_eco {margin slew args} {
     }
   }
   puts "Repair cells: $repair_cells, base cells resized: $resized"
+  follow_diodes
   legalize "after repair"
   global_connect
 }
@@ -488,5 +551,6 @@ proc write_state {file} {
   puts $state [list set changed_end_names [lmap pin $::changed_ends {get_full_name $pin}]]
   puts $state [list set ::base_resized $::base_resized]
   puts $state [list set ::base_held $::base_held]
+  puts $state [list set ::diode_guards $::diode_guards]
   close $state
 }
