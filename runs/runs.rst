@@ -10,66 +10,71 @@ Area is the standard-cell area of the database without the macros. Run r1's
 slack is after the clock tree (slow setup, fast hold, one corner a session), and
 its overflow is that of global routing.
 
-=======  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
-Run      RTL      Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)  Change
-=======  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
-base     ad11257  placed      -1.243    -727.5    -0.527     not run   not run  736,091     first placement, NUM_CLUSTERS 8
-p1       781a1d0  placed      -1.154    -363.7    not read   not run   not run  713,438     reorder predecodes, NUM_CLUSTERS 6
-p3       8208f8a  placed      -0.029    -0.1      +0.017     not run   not run  716,258     setup repair after placement, supplies joined
-ci       878c3c0  placed      -0.029    -0.1      +0.017     not run   not run  716,258     fresh clone, database identical to p3
-r1       4198edd  clock tree  -0.046    -0.046    +0.045     255,609   not run  808,000     tree met within 46 ps; global route overflows at the SRAM column
-f2       50570ca  clock tree  -0.005    -0.005    +0.049     stopped   not run  not read    link and register strips beside the pads; stopped at 30 passes
-f4       d9ee66a  detail rt.  -0.155    -0.225    +0.051     4,564     19,177   not read    clusterer spread, lower reserve; detailed routing stalled
-f6       20b160f  detail rt.  +0.004    0.000     +0.078     1,132     stopped  814,731     occupancy, merge and calibration held; Metal2 reserve 0.3
-f11      5bcf16c  detail rt.  -1.469    -10.441   +0.061     91        31,062   816,669     calibration pair at the east edge (R17); rebuffer chain on a counter
-f12      a4d2f36  detail rt.  -0.020    -0.032    -0.122     71        16,021   818,260     counter events registered; walk table clock late
-f13      8624af3  detail rt.  -0.014    -0.014    +0.018     68        15,792   815,921     a leaf buffer for each SRAM clock pin
-f13b     3a467a1  sign-off    -4.936    -2310     -0.258     863       2,095    815,921     f13 with the Metal2 reserve at 0.45, router cut after five passes
-f14      bd9cf01  clock tree  -0.668    -2.468    +0.049     1,046     not run  820,098     one site of cell padding; logic spilled into the link strips
-f15a     4b5f41c  detail rt.  -0.003    -0.003    +0.043     0         0        not read    scan chains in band order; no repair after global routing
-f15      c487f72  sign-off    -1.289    -11.402   -0.096     0         0        821,107     f15a with repair at global routing; router clean in five passes
-f17      971ce3d  sign-off    -0.874    -20.94    -0.026     0         0        841,407     f15's placement; trunk clock registers, shift hold, calibrated RC, diodes after routing
-f18      be3542f  sign-off    -1.279    -46.54    -0.045     0         0        not read    f17's tree; 0.75 ns slew repair, shift hold after routing, repair without buffering
-g1       6835595  placed      +0.098    0.000     +0.017     not run   not run  732,856     counters with registered carries, area script of ABC (for comparison)
-g2       6835595  placed      +0.233    0.000     +0.008     not run   not run  723,626     the same RTL with the delay script of ABC
-g3       3f1173c  clock tree  -0.171    -0.563    +0.041     not run   not run  728,306     delay script, cells and buffers at the SRAM pins; tree as ct1b
-g3b      3f1173c  global rt.  +0.053    0.000     +0.101     0         not run  not read    g3 with buffers every 400 um and no dummy loads in the tree
-s1n      1b1e490  sign-off    -1.626    -3.57     -0.114     0         0        858,864     make signoff from a clean clone, finished without the ECO stage
-s1       1b1e490  sign-off    -0.185    -0.93     -0.125     0         0        not read    s1 with the ECO stage completed by hand (commit fc82189); 12 antenna nets
-s1e      1b1e490  sign-off    -0.301    -1.07     -0.126     0         0        not read    s1's ECO stage again with antenna rounds (commit 8e95541); antennas pass
-c1       3922d1d  clock tree  -2.672    -9.910    +0.101     not run   not run  not read    a buffer at every shared SRAM input pin; channel full, stopped
-s1y      3922d1d  ECO trial   -0.465    -0.759    +0.054     0         0        not read    s1's routed database, ECO on the extraction, unchanged cells locked
-s1z      857c5e2  ECO trial   -0.908    -1.604    not read   0         0        not read    as s1y with slew repair and 0.2 ns setup margin
-q3       857c5e2  clock tree  -0.422    -53.944   +0.100     not run   not run  not read    soft blockage over the calibration channel (working tree)
-c2       857c5e2  ECO stage   -0.749    -1.822    +0.050     0         0        not read    make signoff from a clean clone, ECO stage from 72e918f, left running
-c2a      857c5e2  sign-off    -0.749    -1.822    +0.050     0         0        not read    c2's first ECO round, finished by hand
-c2b      790a030  ECO trial   -0.189    -0.189    -0.341     0         0        not read    c2a's routed database with the useful-skew step, before hold repair
-c3       afa06fa  sign-off    +0.206    0.000     +0.054     0         0        859,520     make signoff from a clean clone, uninterrupted; three ECO rounds with useful skew
-c3b      a8af209  sign-off    +0.206    0.000     +0.054     0         0        859,520     the command again on c3's database with c3's pending list and record: SIGNOFF PASS
-pl1      afa06fa  global rt.  -1.001    -6.578    -0.033     not read  not run  not read    c2a's clock tree, cells at the SRAM pins held in legalization
-pl2      afa06fa  global rt.  -1.770    -10.166   +0.074     not read  not run  not read    as pl1, with a buffer at each SRAM input pin whose driver is far
-c4       f12f196  sign-off    +0.206    0.000     +0.054     0         0        859,520     make signoff from a clean clone in one go: SIGNOFF PASS seb
-c3_eco   fdf9070  ECO route   -0.187    -0.265    +0.120     0         3,077    not read    run I11 with the base's wires kept on 37,460 nets (W5, W6); five passes
-c3w_eco  ce7e1b0  ECO insert  -4.423    not read  +0.231     0         not run  not read    padding round the ECO cells (W2); taken out
-c3x_eco  00ee15c  ECO insert  -0.177    not read  +0.191     0         stopped  not read    ECO nets buffered beyond 300 um (W7); 698 ECO cells against 1,010
-c3k_eco  fd56498  sign-off    -8.733    not read  +0.054     0         0        865,850     registers in the reserved region, read term kept whole (K1); base counters short
-c3f_eco  trial    ECO insert  -1.647    not read  +0.228     0         not run  not read    K1 with resized base cells kept in place or restored (K2); stopped
-c3g_eco  trial    ECO insert  -0.721    not read  +0.228     0         stopped  not read    K2 with 250 um clock reach (K3); stopped
-c3h_eco  trial    ECO route   +0.115    not read  +0.237     0         0        not read    K1 with nets named apart and 400 um clock reach (K4)
-c3i_eco  trial    ECO insert  -0.301    not read  +0.216     0         stopped  not read    K4 with loads within fanout 8 and setup repair on every end (K5)
-c3j_eco  542e4ed  ECO route   -0.078    not read  +0.118     0         0        not read    K5 with patch gates beside the base driver they join (K6)
-c3n_eco  392fcbc  ECO fix     met       not read  not read   0         96 open  not read    K6 through make eco-fix (K8); new buffers' nets left open
-c7       7808702  sign-off    +0.206    0.000     +0.054     0         0        859,520     release 1.0, base level of make signoff from a clean clone: SIGNOFF PASS seb
-c7_eco   7808702  sign-off    -0.822    -0.822    +0.054     0         0        865,930     release 1.0, ECO level in the same run: one answer register bit short
-c3q_eco  b4d1f39  sign-off    +0.124    0.000     +0.054     0         0        not read    K6 through make eco-fix with global routes (K10); 10 base cells moved
-c3s_eco  trial    sign-off    -4.282    not read  +0.017     0         0        not read    resized base cells that do not fit held, repair again (K11); none moved
-c3t_eco  trial    ECO insert  -0.885    not read  +0.117     0         not run  not read    K11 with setup repair on the ends the ECO reaches (K12)
-c3u_eco  trial    ECO insert  -2.009    not read  +0.207     0         not run  not read    K12 with the base's extraction for unchanged nets (K13); stopped
-c3v_eco  trial    ECO insert  -0.305    not read  +0.207     0         not run  not read    K13 without buffering in setup repair (K14)
-c3y_eco  33f48e2  sign-off    -0.289    -2.268    +0.002     0         0        not read    K13 with buffer chains removed (K15); no base cell moved
-c8       3111b58  sign-off    +0.206    0.000     +0.054     0         0        859,516     release 1.1, base level of make signoff from a clean clone: SIGNOFF PASS seb
-c8_eco   3111b58  sign-off    -0.254    -1.667    +0.001     0         0        866,142     release 1.1, ECO level in the same run: SIGNOFF OPEN, no base cell moved
-=======  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
+========  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
+Run       RTL      Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)  Change
+========  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
+base      ad11257  placed      -1.243    -727.5    -0.527     not run   not run  736,091     first placement, NUM_CLUSTERS 8
+p1        781a1d0  placed      -1.154    -363.7    not read   not run   not run  713,438     reorder predecodes, NUM_CLUSTERS 6
+p3        8208f8a  placed      -0.029    -0.1      +0.017     not run   not run  716,258     setup repair after placement, supplies joined
+ci        878c3c0  placed      -0.029    -0.1      +0.017     not run   not run  716,258     fresh clone, database identical to p3
+r1        4198edd  clock tree  -0.046    -0.046    +0.045     255,609   not run  808,000     tree met within 46 ps; global route overflows at the SRAM column
+f2        50570ca  clock tree  -0.005    -0.005    +0.049     stopped   not run  not read    link and register strips beside the pads; stopped at 30 passes
+f4        d9ee66a  detail rt.  -0.155    -0.225    +0.051     4,564     19,177   not read    clusterer spread, lower reserve; detailed routing stalled
+f6        20b160f  detail rt.  +0.004    0.000     +0.078     1,132     stopped  814,731     occupancy, merge and calibration held; Metal2 reserve 0.3
+f11       5bcf16c  detail rt.  -1.469    -10.441   +0.061     91        31,062   816,669     calibration pair at the east edge (R17); rebuffer chain on a counter
+f12       a4d2f36  detail rt.  -0.020    -0.032    -0.122     71        16,021   818,260     counter events registered; walk table clock late
+f13       8624af3  detail rt.  -0.014    -0.014    +0.018     68        15,792   815,921     a leaf buffer for each SRAM clock pin
+f13b      3a467a1  sign-off    -4.936    -2310     -0.258     863       2,095    815,921     f13 with the Metal2 reserve at 0.45, router cut after five passes
+f14       bd9cf01  clock tree  -0.668    -2.468    +0.049     1,046     not run  820,098     one site of cell padding; logic spilled into the link strips
+f15a      4b5f41c  detail rt.  -0.003    -0.003    +0.043     0         0        not read    scan chains in band order; no repair after global routing
+f15       c487f72  sign-off    -1.289    -11.402   -0.096     0         0        821,107     f15a with repair at global routing; router clean in five passes
+f17       971ce3d  sign-off    -0.874    -20.94    -0.026     0         0        841,407     f15's placement; trunk clock registers, shift hold, calibrated RC, diodes after routing
+f18       be3542f  sign-off    -1.279    -46.54    -0.045     0         0        not read    f17's tree; 0.75 ns slew repair, shift hold after routing, repair without buffering
+g1        6835595  placed      +0.098    0.000     +0.017     not run   not run  732,856     counters with registered carries, area script of ABC (for comparison)
+g2        6835595  placed      +0.233    0.000     +0.008     not run   not run  723,626     the same RTL with the delay script of ABC
+g3        3f1173c  clock tree  -0.171    -0.563    +0.041     not run   not run  728,306     delay script, cells and buffers at the SRAM pins; tree as ct1b
+g3b       3f1173c  global rt.  +0.053    0.000     +0.101     0         not run  not read    g3 with buffers every 400 um and no dummy loads in the tree
+s1n       1b1e490  sign-off    -1.626    -3.57     -0.114     0         0        858,864     make signoff from a clean clone, finished without the ECO stage
+s1        1b1e490  sign-off    -0.185    -0.93     -0.125     0         0        not read    s1 with the ECO stage completed by hand (commit fc82189); 12 antenna nets
+s1e       1b1e490  sign-off    -0.301    -1.07     -0.126     0         0        not read    s1's ECO stage again with antenna rounds (commit 8e95541); antennas pass
+c1        3922d1d  clock tree  -2.672    -9.910    +0.101     not run   not run  not read    a buffer at every shared SRAM input pin; channel full, stopped
+s1y       3922d1d  ECO trial   -0.465    -0.759    +0.054     0         0        not read    s1's routed database, ECO on the extraction, unchanged cells locked
+s1z       857c5e2  ECO trial   -0.908    -1.604    not read   0         0        not read    as s1y with slew repair and 0.2 ns setup margin
+q3        857c5e2  clock tree  -0.422    -53.944   +0.100     not run   not run  not read    soft blockage over the calibration channel (working tree)
+c2        857c5e2  ECO stage   -0.749    -1.822    +0.050     0         0        not read    make signoff from a clean clone, ECO stage from 72e918f, left running
+c2a       857c5e2  sign-off    -0.749    -1.822    +0.050     0         0        not read    c2's first ECO round, finished by hand
+c2b       790a030  ECO trial   -0.189    -0.189    -0.341     0         0        not read    c2a's routed database with the useful-skew step, before hold repair
+c3        afa06fa  sign-off    +0.206    0.000     +0.054     0         0        859,520     make signoff from a clean clone, uninterrupted; three ECO rounds with useful skew
+c3b       a8af209  sign-off    +0.206    0.000     +0.054     0         0        859,520     the command again on c3's database with c3's pending list and record: SIGNOFF PASS
+pl1       afa06fa  global rt.  -1.001    -6.578    -0.033     not read  not run  not read    c2a's clock tree, cells at the SRAM pins held in legalization
+pl2       afa06fa  global rt.  -1.770    -10.166   +0.074     not read  not run  not read    as pl1, with a buffer at each SRAM input pin whose driver is far
+c4        f12f196  sign-off    +0.206    0.000     +0.054     0         0        859,520     make signoff from a clean clone in one go: SIGNOFF PASS seb
+c3_eco    fdf9070  ECO route   -0.187    -0.265    +0.120     0         3,077    not read    run I11 with the base's wires kept on 37,460 nets (W5, W6); five passes
+c3w_eco   ce7e1b0  ECO insert  -4.423    not read  +0.231     0         not run  not read    padding round the ECO cells (W2); taken out
+c3x_eco   00ee15c  ECO insert  -0.177    not read  +0.191     0         stopped  not read    ECO nets buffered beyond 300 um (W7); 698 ECO cells against 1,010
+c3k_eco   fd56498  sign-off    -8.733    not read  +0.054     0         0        865,850     registers in the reserved region, read term kept whole (K1); base counters short
+c3f_eco   trial    ECO insert  -1.647    not read  +0.228     0         not run  not read    K1 with resized base cells kept in place or restored (K2); stopped
+c3g_eco   trial    ECO insert  -0.721    not read  +0.228     0         stopped  not read    K2 with 250 um clock reach (K3); stopped
+c3h_eco   trial    ECO route   +0.115    not read  +0.237     0         0        not read    K1 with nets named apart and 400 um clock reach (K4)
+c3i_eco   trial    ECO insert  -0.301    not read  +0.216     0         stopped  not read    K4 with loads within fanout 8 and setup repair on every end (K5)
+c3j_eco   542e4ed  ECO route   -0.078    not read  +0.118     0         0        not read    K5 with patch gates beside the base driver they join (K6)
+c3n_eco   392fcbc  ECO fix     met       not read  not read   0         96 open  not read    K6 through make eco-fix (K8); new buffers' nets left open
+c7        7808702  sign-off    +0.206    0.000     +0.054     0         0        859,520     release 1.0, base level of make signoff from a clean clone: SIGNOFF PASS seb
+c7_eco    7808702  sign-off    -0.822    -0.822    +0.054     0         0        865,930     release 1.0, ECO level in the same run: one answer register bit short
+c3q_eco   b4d1f39  sign-off    +0.124    0.000     +0.054     0         0        not read    K6 through make eco-fix with global routes (K10); 10 base cells moved
+c3s_eco   trial    sign-off    -4.282    not read  +0.017     0         0        not read    resized base cells that do not fit held, repair again (K11); none moved
+c3t_eco   trial    ECO insert  -0.885    not read  +0.117     0         not run  not read    K11 with setup repair on the ends the ECO reaches (K12)
+c3u_eco   trial    ECO insert  -2.009    not read  +0.207     0         not run  not read    K12 with the base's extraction for unchanged nets (K13); stopped
+c3v_eco   trial    ECO insert  -0.305    not read  +0.207     0         not run  not read    K13 without buffering in setup repair (K14)
+c3y_eco   33f48e2  sign-off    -0.289    -2.268    +0.002     0         0        not read    K13 with buffer chains removed (K15); no base cell moved
+c3z_eco   5c81265  sign-off    -0.034    -0.038    +0.000     0         0        not read    antenna diodes follow their gates (K17); no base cell moved
+c3zb_eco  trial    ECO route   -0.136    not read  +0.199     0         0        not read    K17 with base-only repair buffer trees removed (K18)
+c3zc_eco  trial    ECO route   -0.187    not read  +0.203     0         0        not read    K18 with fanout trees before the insert repair (K19)
+c3zd_eco  trial    ECO route   -0.154    not read  +0.197     0         0        not read    K17's reroute, select ladder rebuilt in eco-fix (K20); stopped
+c3ze_eco  trial    ECO route   -0.100    not read  +0.204     0         0        not read    K17 with ladders rebuilt after the insert repair (K21)
+c8        3111b58  sign-off    +0.206    0.000     +0.054     0         0        859,516     release 1.1, base level of make signoff from a clean clone: SIGNOFF PASS seb
+c8_eco    3111b58  sign-off    -0.254    -1.667    +0.001     0         0        866,142     release 1.1, ECO level in the same run: SIGNOFF OPEN, no base cell moved
+========  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
 
 Runs f2 to f14 give slack after the clock tree (slow setup, fast hold, placement
 parasitics) and the overflow of global routing with ``-allow_congestion``. The
@@ -122,7 +127,10 @@ the timing items and its open nets. Runs c3q_eco to c3y_eco are runs K10 to
 K15 (record ``eco-moves``): the sign-off command's figures on the final
 databases of K10, K11 and K15, with some groups left out, and for the others
 the changed ends on the last route session's global routes or, for K13, its
-third round's start. Runs c8 and c8_eco give the sign-off command's figures on
+third round's start. Runs c3z_eco to c3ze_eco are runs K17 to K21 (record
+``eco-diodes``): the sign-off command's figures on K17's final database, with
+some groups left out, and for the others the changed ends on the extraction
+of their detailed routes, before the repair on the extraction. Runs c8 and c8_eco give the sign-off command's figures on
 the two final databases of release 1.1 (record ``c8-release``). Runs c7 and c7_eco give the sign-off
 command's figures on the two final databases of release 1.0 (record
 ``c7-release``). Runs pl1 and pl2 give the global-route stage's own report

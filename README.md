@@ -162,22 +162,27 @@ grown because they set every other end false.
 
 One miss is left on the revision. Fifteen bits of the decoder's answer
 register miss setup at the slow corner, by up to 0.254 ns and 1.667 ns in all
-(run c8_eco). Their paths run from the decoder's address through base cells
-that the ECO may not move and whose larger sizes do not fit in their places,
-among them the buffer `fanout17857`, a buf_1 that drives 117 fF. Three
-approaches have been taken to it, each with its best figure on a final
-database (runs/eco-moves.rst):
+(run c8_eco). Four approaches have been taken to it, each with its best
+figure on a final database (runs/eco-moves.rst and runs/eco-diodes.rst):
 
 | Approach | Runs | Setup, slow corner | Base cells moved |
 |---|---|---|---|
 | Repair rounds on global routes, resized base cells legalized | c7 (release 1.0) | -0.822 ns, 1 endpoint | 8 |
 | The above, then buffering on the extraction of the detailed routes | K10 | +0.124 ns, met | 10 |
 | Resized base cells held where they do not fit, rounds on the base's extraction, setup repair without buffer chains, repair on the extraction kept only where it gains | K15, c8 | -0.254 ns, 15 endpoints | 0 |
+| The above, with antenna diodes that follow the gates they guard (commit 5c81265) | K17 | -0.034 ns, 2 endpoints | 0 |
 
-So the timing met only where base cells moved, and no base cell moves where
-the timing misses. What limits the third approach is the room around the
-base cells on the decoder's address paths, and the resizer's timing repair on
-the extraction, which crashed with its full move list, and which with
-sizing, pin swaps and buffering rebuilt a chain of 15 buffers on one net in
-each pass, so that run c8's repair on the extraction lost slack and was kept
-out.
+In run c8 the worst path ran through the base buffer `fanout17857`, a buf_1
+that drove 115 fF because two antenna diodes had stayed on its net after the
+repair had moved their gates below a new buffer, one of them 245 um away.
+With the diodes following their gates (run K17) the worst path runs through
+the read select of the new registers instead, which the insert step's slew
+repair buffered as a ladder of six buffers in series, 2.0 ns for 31 loads.
+Rebuilding that ladder as a tree, at the insert step or in the repair on the
+extraction, and removing the repair's buffers on base nets (runs K18 to K21)
+did not beat K17. Two of them read better than K17 on the extraction of the
+detailed route (-0.136 and -0.100 ns against -0.154 ns), but the resizer's
+timing repair on the extraction then stopped or found no buffer for the
+answer register's long paths, where in K17 it found two. What limits the fourth approach is that
+repair: it judges the nets it touches on their global-route estimate, and
+K17's estimate of +0.071 ns came out at -0.034 ns in sign-off.
