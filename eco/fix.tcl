@@ -62,7 +62,11 @@ foreach corner $::corners {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
 }
 global_route -start_incremental
-repair_eco 0.1 1 -max_iterations 200 -skip_last_gasp -sequence sizeup,swap,buffer
+# The setup margin of 0.2 ns, as in the rounds, covers the detailed routes of the nets
+# that the repair changes. On run K17 a margin of 0.1 ns stopped at +0.071 ns on this
+# estimate and the new routes gave -0.034 ns in sign-off; with 0.2 ns (run K22) the
+# repair went on to +0.143 ns, and its routes met setup by +0.057 ns.
+repair_eco 0.2 1 -max_iterations 200 -skip_last_gasp -sequence sizeup,swap,buffer
 set routed [expr {![catch {global_route -end_incremental -allow_congestion} message]}]
 if {!$routed} {
   puts "ECO incremental global route stopped: $message"
