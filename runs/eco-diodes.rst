@@ -1,4 +1,4 @@
-Runs K17 to K21: antenna diodes, base buffers and fanout trees in the ECO
+Runs K17 to K22: antenna diodes, base buffers, fanout trees and the margin
 ==========================================================================
 
 These runs take the energy floor ECO on run c3's routed database, which the
@@ -12,7 +12,8 @@ base.
 Every run here ran the insert step, the repair rounds and the reroute at six
 threads, the count that ``make signoff`` gives the ECO level. The folders
 under ``build/flow`` are c3z_eco (K17), c3zb_eco (K18), c3zc_eco (K19),
-c3zd_eco (K20) and c3ze_eco (K21). K17 ran the scripts of commit 5c81265.
+c3zd_eco (K20), c3ze_eco (K21) and c3zf_eco (K22). K17 ran the scripts of
+commit 5c81265 and K22 those of commit 38c81e9.
 K18, K19 and K21 ran that commit with the working-tree changes that
 ``runs/k18-base-buffers.patch``, ``runs/k19-fanout-trees.patch`` and
 ``runs/k21-ladders.patch`` hold (the first two also carry an unused switch of
@@ -98,24 +99,48 @@ buffers, undid them, and read -0.232 ns on the global-route estimate of the
 nets it had touched, so it was kept out and its database stayed at -0.100
 ns. None of K18 to K21 beats K17, and none of their changes was committed.
 
+Setup margin of the repair on the extraction (run K22)
+------------------------------------------------------
+
+K17's repair on the extraction had stopped at +0.071 ns on its estimate,
+below its setup margin of 0.1 ns, and the routes of the nets it changed cost
+the select's ladder path 0.1 ns. Run K22 took a copy of K17's reroute through
+the same step with the rounds' margin of 0.2 ns (commit 38c81e9). The repair
+went on to +0.143 ns in a second pass, with 31 repair cells against K17's 28,
+and its reroute ended with no violation. The sign-off command, with the same
+groups left out as on K17, found setup met and one hold miss::
+
+    OPEN  slack        40 of 42 items passed
+            fail hold/func/fast_1p32V_m40C: -0.000558 ns (at least 0),
+            u_core.u_cmd_decoder.packet_held[41]$_DFFE_PN0P_/Q to
+            u_core.u_walk_corr.u_walk.u_sram/A_ADDR[1]; 1 of 13834 endpoints miss
+            fail hold/shift/fast_1p32V_m40C: -0.000558 ns (at least 0), the same path
+    PASS  goals        4 of 4 items passed
+
+The hold path runs from the decoder's address register through two base
+buffers and a base multiplexer to the walk table's address pin. The ECO's
+hold repair sees only the changed ends, and the macros stay held in it, so
+it does not reach that pin. The same path had read +0.001 ns in run c8 and
++0.0004 ns in K17.
+
 Results
 -------
 
-===========================================  ==========  ==========
-Figure                                       c8          K17
-===========================================  ==========  ==========
-Setup slack (the command)                    -0.254 ns   -0.034 ns
-Endpoints missing setup                      15          2
-Total negative slack                         1.667 ns    0.038 ns
-Hold slack (the command)                     +0.001 ns   +0.000 ns
-Base cells moved (the command)               0           0
-===========================================  ==========  ==========
+===========================================  ==========  ==========  ==========
+Figure                                       c8          K17         K22
+===========================================  ==========  ==========  ==========
+Setup slack (the command)                    -0.254 ns   -0.034 ns   +0.057 ns
+Endpoints missing setup                      15          2           0
+Total negative slack                         1.667 ns    0.038 ns    0
+Hold slack (the command)                     +0.001 ns   +0.000 ns   -0.001 ns
+Base cells moved (the command)               0           0           0
+===========================================  ==========  ==========  ==========
 
 What failed or went unchecked
 -----------------------------
 
 The sign-off command's drc, lvs, coverage, mutants and gatesim groups did not
-run on K17. K18 to K21 were not taken through sign-off, and K20 was stopped
+run on K17 and K22. K18 to K21 were not taken through sign-off, and K20 was stopped
 in its reroute. The repair on the extraction reads the extraction for the
 nets it leaves alone and the global-route estimate for the nets it touches,
 and K17's estimate of +0.071 ns came out at -0.034 ns in sign-off.

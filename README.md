@@ -162,7 +162,7 @@ grown because they set every other end false.
 
 One miss is left on the revision. Fifteen bits of the decoder's answer
 register miss setup at the slow corner, by up to 0.254 ns and 1.667 ns in all
-(run c8_eco). Four approaches have been taken to it, each with its best
+(run c8_eco). Five approaches have been taken to it, each with its best
 figure on a final database (runs/eco-moves.rst and runs/eco-diodes.rst):
 
 | Approach | Runs | Setup, slow corner | Base cells moved |
@@ -171,6 +171,7 @@ figure on a final database (runs/eco-moves.rst and runs/eco-diodes.rst):
 | The above, then buffering on the extraction of the detailed routes | K10 | +0.124 ns, met | 10 |
 | Resized base cells held where they do not fit, rounds on the base's extraction, setup repair without buffer chains, repair on the extraction kept only where it gains | K15, c8 | -0.254 ns, 15 endpoints | 0 |
 | The above, with antenna diodes that follow the gates they guard (commit 5c81265) | K17 | -0.034 ns, 2 endpoints | 0 |
+| The above, with the repair on the extraction at the rounds' setup margin of 0.2 ns (commit 38c81e9) | K22 | setup met, +0.057 ns; hold missed by 0.0006 ns at one walk table address pin | 0 |
 
 In run c8 the worst path ran through the base buffer `fanout17857`, a buf_1
 that drove 115 fF because two antenna diodes had stayed on its net after the
@@ -183,6 +184,9 @@ extraction, and removing the repair's buffers on base nets (runs K18 to K21)
 did not beat K17. Two of them read better than K17 on the extraction of the
 detailed route (-0.136 and -0.100 ns against -0.154 ns), but the resizer's
 timing repair on the extraction then stopped or found no buffer for the
-answer register's long paths, where in K17 it found two. What limits the fourth approach is that
-repair: it judges the nets it touches on their global-route estimate, and
-K17's estimate of +0.071 ns came out at -0.034 ns in sign-off.
+answer register's long paths, where in K17 it found two. K17's repair on the extraction had stopped
+at +0.071 ns on its estimate, below its setup margin of 0.1 ns, and came out
+at -0.034 ns in sign-off. With the margin at 0.2 ns (run K22) setup is met,
+and the miss left is hold at the fast corner on the walk table's address pin
+`A_ADDR[1]`, by 0.0006 ns, behind base cells that the ECO's hold repair does
+not reach.
