@@ -1,5 +1,5 @@
-Runs K17 to K22: antenna diodes, base buffers, fanout trees and the margin
-==========================================================================
+Runs K17 to K23: antenna diodes, base buffers, fanout trees, margin and hold
+============================================================================
 
 These runs take the energy floor ECO on run c3's routed database, which the
 base stages of runs c7 and c8 repeat exactly, after release 1.1 (record
@@ -12,8 +12,8 @@ base.
 Every run here ran the insert step, the repair rounds and the reroute at six
 threads, the count that ``make signoff`` gives the ECO level. The folders
 under ``build/flow`` are c3z_eco (K17), c3zb_eco (K18), c3zc_eco (K19),
-c3zd_eco (K20), c3ze_eco (K21) and c3zf_eco (K22). K17 ran the scripts of
-commit 5c81265 and K22 those of commit 38c81e9.
+c3zd_eco (K20), c3ze_eco (K21), c3zf_eco (K22) and c3zg_eco (K23). K17 ran
+the scripts of commit 5c81265 and K22 those of commit 38c81e9.
 K18, K19 and K21 ran that commit with the working-tree changes that
 ``runs/k18-base-buffers.patch``, ``runs/k19-fanout-trees.patch`` and
 ``runs/k21-ladders.patch`` hold (the first two also carry an unused switch of
@@ -123,6 +123,20 @@ hold repair sees only the changed ends, and the macros stay held in it, so
 it does not reach that pin. The same path had read +0.001 ns in run c8 and
 +0.0004 ns in K17.
 
+Delay cells at the macro inputs (run K23)
+-----------------------------------------
+
+Run K23 took K22's reroute through the repair on the extraction again, with
+a delay cell (sg13g2_dlygate4sd1_1) in front of each macro input that had
+less than 0.03 ns of hold at the fast corner and more than 1 ns of setup at
+the slow corner (``runs/k23-hold-cells.patch``). The session stopped without
+a message twice: once in ``insert_buffer`` inside the incremental global
+route, and once with the cell put in by hand before the global route, after
+the extraction had been read again. The same search on its own, in a session
+of its own on that database, ran through all 2,246 macro inputs and found
+``A_ADDR[1]`` of the walk table at -0.0006 ns and no other below 0.03 ns.
+What stopped the session was not found.
+
 Results
 -------
 
@@ -140,7 +154,7 @@ What failed or went unchecked
 -----------------------------
 
 The sign-off command's drc, lvs, coverage, mutants and gatesim groups did not
-run on K17 and K22. K18 to K21 were not taken through sign-off, and K20 was stopped
-in its reroute. The repair on the extraction reads the extraction for the
+run on K17 and K22. K18 to K21 and K23 were not taken through sign-off, and
+K20 was stopped in its reroute. The repair on the extraction reads the extraction for the
 nets it leaves alone and the global-route estimate for the nets it touches,
 and K17's estimate of +0.071 ns came out at -0.034 ns in sign-off.

@@ -73,6 +73,7 @@ c3zc_eco  trial    ECO route   -0.187    not read  +0.203     0         0       
 c3zd_eco  trial    ECO route   -0.154    not read  +0.197     0         0        not read    K17's reroute, select ladder rebuilt in eco-fix (K20); stopped
 c3ze_eco  trial    ECO route   -0.100    not read  +0.204     0         0        not read    K17 with ladders rebuilt after the insert repair (K21)
 c3zf_eco  38c81e9  sign-off    +0.057    0.000     -0.001     0         0        not read    K17's reroute, repair on the extraction at 0.2 ns margin (K22)
+c3zg_eco  trial    ECO route   -0.154    not read  +0.197     0         0        not read    K22 with delay cells at macro inputs short of hold (K23); stopped
 c8        3111b58  sign-off    +0.206    0.000     +0.054     0         0        859,516     release 1.1, base level of make signoff from a clean clone: SIGNOFF PASS seb
 c8_eco    3111b58  sign-off    -0.254    -1.667    +0.001     0         0        866,142     release 1.1, ECO level in the same run: SIGNOFF OPEN, no base cell moved
 ========  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
@@ -128,7 +129,7 @@ the timing items and its open nets. Runs c3q_eco to c3y_eco are runs K10 to
 K15 (record ``eco-moves``): the sign-off command's figures on the final
 databases of K10, K11 and K15, with some groups left out, and for the others
 the changed ends on the last route session's global routes or, for K13, its
-third round's start. Runs c3z_eco to c3zf_eco are runs K17 to K22 (record
+third round's start. Runs c3z_eco to c3zg_eco are runs K17 to K23 (record
 ``eco-diodes``): the sign-off command's figures on the final databases of K17
 and K22, with some groups left out, and for the others the changed ends on the extraction
 of their detailed routes, before the repair on the extraction. Runs c8 and c8_eco give the sign-off command's figures on

@@ -189,4 +189,5 @@ at +0.071 ns on its estimate, below its setup margin of 0.1 ns, and came out
 at -0.034 ns in sign-off. With the margin at 0.2 ns (run K22) setup is met,
 and the miss left is hold at the fast corner on the walk table's address pin
 `A_ADDR[1]`, by 0.0006 ns, behind base cells that the ECO's hold repair does
-not reach.
+not reach. A delay cell in front of that pin (run K23) stopped the repair
+session twice without a message, and was not taken.
