@@ -137,6 +137,43 @@ of its own on that database, ran through all 2,246 macro inputs and found
 ``A_ADDR[1]`` of the walk table at -0.0006 ns and no other below 0.03 ns.
 What stopped the session was not found.
 
+Clean-clone run c9
+------------------
+
+Run c9 is ``make signoff RUN=c9 THREADS=8`` in a fresh clone of commit
+a1727a3, started at 14:31. The clone was brought forward to 5c81265 at 16:57,
+during the base's first repair round on the routed database and before the
+ECO level, and to 38c81e9 at 18:54, during the ECO's reroute and before its
+repair on the extraction. No commit in between changes a file that the base
+stages read, and the base's routed database is run c7's, byte for byte. The
+base level gave ``SIGNOFF PASS seb: 31 passed; not applicable: frozen,
+rebuilt, levels``, with setup +0.206 ns and hold +0.054 ns, and its own checks
+failed only on the floorplan check's SRAM pin distance, as in c8.
+
+The ECO level did not follow K17. Its second round moved one antenna diode
+where K17's moved none, and its rounds ended at +0.033 ns on the global
+routes against K17's -0.003 ns, so the rounds do not repeat exactly from run
+to run at six threads. Its detailed route read -0.033 ns on the extraction,
+and the repair on the extraction reached -0.002 ns on its estimate and was
+kept. The sign-off command on its final database found, before its drc
+group had ended::
+
+    FAIL  parasitics   0 of 3 items passed
+            fail slow_1p08V_125C: 1 of 38392 loaded nets have no or partial parasitics
+            (unrouted or open?): net14362
+    OPEN  slack        41 of 42 items passed
+            fail setup/func/slow_1p08V_125C: -0.22125 ns (at least 0),
+            u_core.u_cmd_decoder.packet_held[42]$_DFFE_PN0P_/Q to
+            u_core.u_cmd_decoder.answer_value[9]$_DFFE_PN0P_/D; 2 of 14195 endpoints miss
+    FAIL  routing      5 of 6 items passed
+            fail opens: 1 of 38462 signal nets open: net14362 (place13755/A on Metal1
+            at 1310.908 1725.360 um does not reach fanout14363/X)
+    FAIL  lvs          26 of 27 items passed
+
+The reroute after the repair on the extraction left the base net
+``net14362`` open at one of its loads, although the router reported no
+violation. The cause was not traced. Run c9 is therefore no release.
+
 Results
 -------
 
@@ -155,6 +192,7 @@ What failed or went unchecked
 
 The sign-off command's drc, lvs, coverage, mutants and gatesim groups did not
 run on K17 and K22. K18 to K21 and K23 were not taken through sign-off, and
-K20 was stopped in its reroute. The repair on the extraction reads the extraction for the
+K20 was stopped in its reroute. Run c9's ECO sign-off was read before its drc
+group ended, and its open net was not traced. The repair on the extraction reads the extraction for the
 nets it leaves alone and the global-route estimate for the nets it touches,
 and K17's estimate of +0.071 ns came out at -0.034 ns in sign-off.
