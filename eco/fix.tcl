@@ -71,6 +71,17 @@ set routed [expr {![catch {global_route -end_incremental -allow_congestion} mess
 if {!$routed} {
   puts "ECO incremental global route stopped: $message"
 }
+
+# Guides from the new pins of resized cells
+# The incremental routes of a resized cell's nets were made while it still had its old
+# master's access points, so every net is routed again once they are gone.
+if {$routed && $::swapped} {
+  puts "Cells resized: $::swapped, global routes made again"
+  set routed [expr {![catch {global_route -allow_congestion} message]}]
+  if {!$routed} {
+    puts "ECO global route stopped: $message"
+  }
+}
 report_ends "after repair on the extraction"
 set after [worst_setup]
 

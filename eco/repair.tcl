@@ -223,6 +223,19 @@ proc legalize {title {held {}}} {
   }
 }
 
+# Access points of a cell whose master changed
+# A resized cell keeps the access points of its old master, and the global router
+# takes its pins from them. On run c9's ECO the base buffer place13755 went from
+# buf_1 to buf_2, whose input and output pins stand the other way round, so both of
+# its nets got guides in the wrong gcell, and the detailed router left net14362 open
+# at place13755/A with no violation reported. Without access points the router takes
+# the pins' shapes, and the reroute step's pin access finds new ones.
+proc clear_access_points {inst} {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+
 # Changed and new register ends, and every other end
 proc set_ends {pin_names} {
   set ::changed_ends {}
@@ -406,9 +419,17 @@ proc repair_eco {margin slew args} {
   set_false_path -hold -to $::other_ends
   set reached [reached_ends]
   set unreached {}
+  set hold_unreached {}
+  set reached_leaves [dict create]
   foreach end $::other_ends {
-    if {![dict exists $reached [get_full_name $end]]} {
+    set name [get_full_name $end]
+    if {![dict exists $reached $name]} {
       lappend unreached $end
+      lappend hold_unreached $end
+    } elseif {[string first / $name] < 0} {
+      lappend hold_unreached $end
+    } else {
+      dict set reached_leaves [string range $name 0 [expr {[string last / $name] - 1}]] 1
     }
   }
   puts "Ends that the ECO's nets reach: [expr {[llength $::other_ends] - [llength $unreached]}] of [llength $::other_ends] other ends"
@@ -496,6 +517,38 @@ proc repair_eco {margin slew args} {
       }
     }
 
+    # Hold at the other ends that the ECO's nets reach
+    # Setup repair speeds up base paths that share a touched net. On run K22 it had
+    # sized the base buffer fanout14363 up from buf_2 to buf_8, and the walk table's
+    # A_ADDR[1] behind it missed hold by 0.0006 ns in sign-off, out of sight of the hold
+    # repair above. These ends get hold repair at 0.03 ns, with their registers and
+    # macros free for it, since hold repair only inserts buffers before them. Output
+    # ports stay out, since this constraint file times them against an ideal clock.
+    if {[llength $steps] && [dict size $reached_leaves]} {
+      unset_path_exceptions -hold -to $::other_ends
+      if {[llength $hold_unreached]} {
+        set_false_path -hold -to $hold_unreached
+      }
+      set freed {}
+      foreach inst $held_insts {
+        if {[dict exists $reached_leaves [$inst getName]] || [dict exists $reached_leaves [string map {\\ {}} [$inst getName]]]} {
+          $inst setDoNotTouch 0
+          lappend freed $inst
+        }
+      }
+      puts "Hold repair at the reached ends, with [llength $freed] of their registers and macros freed"
+      if {[catch {repair_timing -hold -hold_margin 0.03 -verbose} message]} {
+        puts "ECO repair of hold at the reached ends stopped: $message"
+      }
+      foreach inst $freed {
+        $inst setDoNotTouch 1
+      }
+      if {[llength $hold_unreached]} {
+        unset_path_exceptions -hold -to $hold_unreached
+      }
+      set_false_path -hold -to $::other_ends
+    }
+
     set chains [remove_chains $masters]
     set misfits [restore_misfits $masters $created_names]
     if {![llength $misfits] && !$chains} {
@@ -521,8 +574,13 @@ proc repair_eco {margin slew args} {
 
   set repair_cells 0
   set resized 0
+  set ::swapped 0
   foreach inst [$::block getInsts] {
     set name [$inst getName]
+    if {[dict exists $masters $name] && [[$inst getMaster] getName] ne [dict get $masters $name]} {
+      clear_access_points $inst
+      incr ::swapped
+    }
     if {![dict exists $masters $name]} {
       lappend ::created $inst
       incr repair_cells

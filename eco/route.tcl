@@ -33,6 +33,12 @@ foreach inst $::created {
 set_ends $changed_end_names
 puts "ECO cells: [llength $::created], touched nets: [dict size $::touched_nets]"
 
+# No stale access points on the ECO's cells
+# Databases of earlier runs kept them on resized base cells.
+foreach inst $::created {
+  clear_access_points $inst
+}
+
 # Global routes of every net
 # Every wire goes, so that the router sees no old wire as a blockage. A full route with
 # the kept wires as blockages sent 730 nets 274 mm on run c2a's ECO.
