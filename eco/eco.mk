@@ -27,6 +27,7 @@ eco:
 	$(MAKE) --no-print-directory eco-insert RUN=$(RUN) THREADS=$(THREADS)
 	$(MAKE) --no-print-directory eco-reroute RUN=$(RUN) THREADS=$(THREADS)
 	$(MAKE) --no-print-directory eco-fix RUN=$(RUN) THREADS=$(THREADS)
+	$(MAKE) --no-print-directory eco-fix RUN=$(RUN) THREADS=$(THREADS) ECO_FIX_PASS=2
 	$(MAKE) --no-print-directory eco-finish RUN=$(RUN) THREADS=$(THREADS)
 
 # Copy of the project with the patches applied, and its design file for sign-off
@@ -114,34 +115,40 @@ eco-reroute:
 # extraction too. A repair that gains no slack at the changed ends leaves the routed
 # database as it was, and so does a repair session that stops: the resizer crashed in
 # its first iteration on the extraction of runs K6 and K15 with its full move list.
-ECO_FIX_SPEF = $(ECO_WORK)/eco_spef_fix
+# The second pass starts from the first one's routes and runs only where they miss.
+ECO_FIX_PASS ?= 1
+ECO_FIX_TAG = $(if $(filter 1,$(ECO_FIX_PASS)),,_$(ECO_FIX_PASS))
+ECO_FIX_SPEF = $(ECO_WORK)/eco_spef_fix$(ECO_FIX_TAG)
+ECO_FIX_IN = $(ECO_RESULTS)/$(if $(ECO_FIX_TAG),5_7_eco_fix_route$(ECO_FIX_TAG).odb,5_5_eco_route.odb)
+ECO_FIX_STATE = $(ECO_STEP_ODB)_$(if $(ECO_FIX_TAG),fix,insert)_state.tcl
+ECO_FIX_LOG = $(ECO_LOG_DIR)/5_7_eco_fix$(ECO_FIX_TAG)
 eco-fix:
 	mkdir -p $(ECO_FIX_SPEF)
 	HANDOFF_ODB=$(ECO_RESULTS)/5_route.odb CORNER=slow_1p08V_125C RCX_RULES=$(HANDOFF_RCX_RULES) \
-	  HANDOFF_SPEF=$(ECO_FIX_SPEF)/slow.spef $(ECO_EXTRACTION) > $(ECO_LOG_DIR)/5_7_eco_fix_spef_slow.log
+	  HANDOFF_SPEF=$(ECO_FIX_SPEF)/slow.spef $(ECO_EXTRACTION) > $(ECO_FIX_LOG)_spef_slow.log
 	HANDOFF_ODB=$(ECO_RESULTS)/5_route.odb CORNER=fast_1p32V_m40C RCX_RULES=$(HANDOFF_RCX_RULES) \
-	  HANDOFF_SPEF=$(ECO_FIX_SPEF)/fast.spef $(ECO_EXTRACTION) > $(ECO_LOG_DIR)/5_7_eco_fix_spef_fast.log
-	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_5_eco_route.odb
-	ECO_STEP=fix ECO_CORNERS="slow fast" ECO_SDC=$(RESULTS)/5_route.sdc ECO_IN=$(ECO_RESULTS)/5_5_eco_route.odb \
-	  ECO_SPEF_DIR=$(CURDIR)/$(ECO_FIX_SPEF) ECO_STATE=$(ECO_STEP_ODB)_insert_state.tcl \
-	  ECO_STATE_OUT=$(ECO_STEP_ODB)_fix_state.tcl ECO_OUT=$(ECO_RESULTS)/5_7_eco_fix.odb \
-	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(ROUTING_LAYER) $(ECO_SESSION) eco/fix.tcl > $(ECO_LOG_DIR)/5_7_eco_fix.log \
-	  || echo "ECO repair on the extraction kept out: the step stopped" >> $(ECO_LOG_DIR)/5_7_eco_fix.log
-	grep -E "^(ECO|Held|Repair|  (slow|fast))" $(ECO_LOG_DIR)/5_7_eco_fix.log
-	if grep -q "^ECO repair on the extraction kept out" $(ECO_LOG_DIR)/5_7_eco_fix.log; then \
+	  HANDOFF_SPEF=$(ECO_FIX_SPEF)/fast.spef $(ECO_EXTRACTION) > $(ECO_FIX_LOG)_spef_fast.log
+	cp $(ECO_RESULTS)/5_route.odb $(ECO_FIX_IN)
+	ECO_STEP=fix ECO_FIX_PASS=$(ECO_FIX_PASS) ECO_CORNERS="slow fast" ECO_SDC=$(RESULTS)/5_route.sdc ECO_IN=$(ECO_FIX_IN) \
+	  ECO_SPEF_DIR=$(CURDIR)/$(ECO_FIX_SPEF) ECO_STATE=$(ECO_FIX_STATE) \
+	  ECO_STATE_OUT=$(ECO_STEP_ODB)_fix$(ECO_FIX_TAG)_state.tcl ECO_OUT=$(ECO_RESULTS)/5_7_eco_fix$(ECO_FIX_TAG).odb \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(ROUTING_LAYER) $(ECO_SESSION) eco/fix.tcl > $(ECO_FIX_LOG).log \
+	  || echo "ECO repair on the extraction kept out: the step stopped" >> $(ECO_FIX_LOG).log
+	grep -E "^(ECO|Held|Repair|Hold|Cells|  (slow|fast))" $(ECO_FIX_LOG).log
+	if grep -q "^ECO repair on the extraction kept out" $(ECO_FIX_LOG).log; then \
 	  echo "The routed database stays as it was"; \
 	else \
-	  $(MAKE) --no-print-directory eco-fix-route RUN=$(RUN) THREADS=$(THREADS); \
+	  $(MAKE) --no-print-directory eco-fix-route RUN=$(RUN) THREADS=$(THREADS) ECO_FIX_PASS=$(ECO_FIX_PASS); \
 	fi
 
 # Routes of what the repair on the extraction changed
 eco-fix-route:
-	ECO_BASE=$(ECO_RESULTS)/5_5_eco_route.odb ECO_LOCATIONS=$(ECO_WORK)/eco_fix_locations.txt $(OPENROAD) flow/eco/locations.tcl \
-	  > $(ECO_LOG_DIR)/5_7_eco_fix_locations.log
-	ECO_STEP=reroute ECO_CORNERS=slow ECO_SDC=$(RESULTS)/5_route.sdc ECO_IN=$(ECO_RESULTS)/5_7_eco_fix.odb \
-	  ECO_SPEF_DIR=$(CURDIR)/$(ECO_FIX_SPEF) ECO_LOCATIONS=$(ECO_WORK)/eco_fix_locations.txt ECO_OUT=$(ECO_RESULTS)/5_route.odb $(ECO_SESSION) flow/eco/reroute.tcl \
-	  > $(ECO_LOG_DIR)/5_7_eco_fix_route.log
-	grep -E "^\[INFO DRT-0199\]|Number of violations|violat|ANT-|^Found|^ECO cells" $(ECO_LOG_DIR)/5_7_eco_fix_route.log | tail -n 8
+	ECO_BASE=$(ECO_FIX_IN) ECO_LOCATIONS=$(ECO_WORK)/eco_fix$(ECO_FIX_TAG)_locations.txt $(OPENROAD) flow/eco/locations.tcl \
+	  > $(ECO_FIX_LOG)_locations.log
+	ECO_STEP=reroute ECO_CORNERS=slow ECO_SDC=$(RESULTS)/5_route.sdc ECO_IN=$(ECO_RESULTS)/5_7_eco_fix$(ECO_FIX_TAG).odb \
+	  ECO_SPEF_DIR=$(CURDIR)/$(ECO_FIX_SPEF) ECO_LOCATIONS=$(ECO_WORK)/eco_fix$(ECO_FIX_TAG)_locations.txt \
+	  ECO_OUT=$(ECO_RESULTS)/5_route.odb $(ECO_SESSION) flow/eco/reroute.tcl > $(ECO_FIX_LOG)_route.log
+	grep -E "^\[INFO DRT-0199\]|Number of violations|violat|ANT-|^Found|^ECO cells" $(ECO_FIX_LOG)_route.log | tail -n 8
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=$(ECO_RESULTS)/5_route.odb ECO_CELLS=$(ECO_RESULTS)/5_4_eco_insert_cells.txt \
 	  ECO_LIST=$(ECO_RESULTS)/eco_cells.txt ECO_EXCEPT=$(ECO_RESULTS)/eco_except.toml $(OPENROAD) eco/cells.tcl > $(ECO_LOG_DIR)/5_6_eco_cells.log
 	tail -n 6 $(ECO_LOG_DIR)/5_6_eco_cells.log

@@ -97,7 +97,7 @@ counts as signed off.
 | `make signoff RUN=NAME THREADS=8` | everything from a clean checkout to the sealed GDS, the scripted repairs on the routed database included, then the `signoff` command, the scan shift simulation of the final netlist, the four-state reset check, skew and insertion delay per clock and corner, the floorplan check, the pad list by edge, the hand-off views and the board-side port timing. The energy floor ECO starts from the base's routed database beside the base's finish and sign-off, with its own sign-off and checks |
 | `make handoff RUN=NAME` | the hand-off views of the final database: sealed GDS, LEF, netlist with and without supply pins, SPEF and a Liberty model at each corner, SDC of each mode |
 | `make port-timing RUN=NAME` | the worst setup and hold slack of each board interface per mode and corner |
-| `make eco RUN=NAME` | the energy floor revision as an ECO on a routed base run, into `build/flow/NAME_eco`: synthesis of the patched copy, insertion and placement repair, three repair rounds and the last route on full global routes, detailed routing, repair on the extraction (`make eco-fix`) and the final stage |
+| `make eco RUN=NAME` | the energy floor revision as an ECO on a routed base run, into `build/flow/NAME_eco`: synthesis of the patched copy, insertion and placement repair, three repair rounds and the last route on full global routes, detailed routing, repair on the extraction (`make eco-fix`), a second such pass where the first one's routes still miss (`make eco-fix ECO_FIX_PASS=2`) and the final stage |
 | `make pad-list RUN=NAME` | the pad list by edge for the hand-off, checked against the planned ring |
 | `make timing RUN=NAME` | slow-corner timing of the placed database in both modes |
 | `make check-floorplan RUN=NAME` | the project's own check of utilization, keep-out, pads, macros, scan chains, supplies and layers |
