@@ -43,8 +43,8 @@ The base chip is signed off. The energy floor revision is released from run
 c8's ECO database and is not signed off. It moves no base cell now, and 15
 of 14,195 endpoints, all on the decoder's answer register, miss setup by up
 to 0.254 ns at the slow corner, against one endpoint by 0.822 ns and 8 moved
-cells in release 1.0. That miss stands in signoff/pending, with the base's
-three open items. The netlist synthesizes to 25,967 standard cells of 561,063
+cells in release 1.0. That miss stands in release 1.1's signoff/pending, with
+the base's three open items. The netlist synthesizes to 25,967 standard cells of 561,063
 um2 for the base (without the 9,266 buffers that the floorplan step removes),
 in a core of 1,542.24 x 1,542.24 um and a die of 2,268.00 x 2,268.00 um,
 filled to 53.2% at the start.
@@ -160,10 +160,11 @@ netlist, flip-flops on copied clock leaf drivers, a reset buffer driving 41
 pins, and base counters 8.7 ns short behind a repair chain that the rounds had
 grown because they set every other end false.
 
-One miss is left on the revision. Fifteen bits of the decoder's answer
-register miss setup at the slow corner, by up to 0.254 ns and 1.667 ns in all
-(run c8_eco). Five approaches have been taken to it, each with its best
-figure on a final database (runs/eco-moves.rst and runs/eco-diodes.rst):
+Release 1.1 left one miss on the revision. Fifteen bits of the decoder's
+answer register miss setup at the slow corner, by up to 0.254 ns and 1.667 ns
+in all (run c8_eco). Six approaches have been taken to it, each with its best
+figure on a final database (runs/eco-moves.rst, runs/eco-diodes.rst and
+runs/eco-hold-access.rst):
 
 | Approach | Runs | Setup, slow corner | Base cells moved |
 |---|---|---|---|
@@ -172,22 +173,22 @@ figure on a final database (runs/eco-moves.rst and runs/eco-diodes.rst):
 | Resized base cells held where they do not fit, rounds on the base's extraction, setup repair without buffer chains, repair on the extraction kept only where it gains | K15, c8 | -0.254 ns, 15 endpoints | 0 |
 | The above, with antenna diodes that follow the gates they guard (commit 5c81265) | K17 | -0.034 ns, 2 endpoints | 0 |
 | The above, with the repair on the extraction at the rounds' setup margin of 0.2 ns (commit 38c81e9) | K22 | setup met, +0.057 ns; hold missed by 0.0006 ns at one walk table address pin | 0 |
+| The above, with fresh access points on resized cells and hold repair at every end that the ECO's nets reach (commit 85fa84d) | K25 | setup met, +0.113 ns; hold met, +0.054 ns | 0 |
 
 In run c8 the worst path ran through the base buffer `fanout17857`, a buf_1
 that drove 115 fF because two antenna diodes had stayed on its net after the
 repair had moved their gates below a new buffer, one of them 245 um away.
-With the diodes following their gates (run K17) the worst path runs through
-the read select of the new registers instead, which the insert step's slew
-repair buffered as a ladder of six buffers in series, 2.0 ns for 31 loads.
-Rebuilding that ladder as a tree, at the insert step or in the repair on the
-extraction, and removing the repair's buffers on base nets (runs K18 to K21)
-did not beat K17. Two of them read better than K17 on the extraction of the
-detailed route (-0.136 and -0.100 ns against -0.154 ns), but the resizer's
-timing repair on the extraction then stopped or found no buffer for the
-answer register's long paths, where in K17 it found two. K17's repair on the extraction had stopped
-at +0.071 ns on its estimate, below its setup margin of 0.1 ns, and came out
-at -0.034 ns in sign-off. With the margin at 0.2 ns (run K22) setup is met,
-and the miss left is hold at the fast corner on the walk table's address pin
-`A_ADDR[1]`, by 0.0006 ns, behind base cells that the ECO's hold repair does
-not reach. A delay cell in front of that pin (run K23) stopped the repair
-session twice without a message, and was not taken.
+With the diodes following their gates (run K17) the worst path ran through
+the read select of the new registers instead, a ladder of six buffers in
+series. With the repair on the extraction at 0.2 ns margin (run K22) setup was
+met, and hold missed at the walk table's `A_ADDR[1]` behind a base buffer
+that the setup repair had sized up, out of sight of the ECO's hold repair.
+That repair now also covers the other ends that the ECO's nets reach. In run
+K25, the whole ECO from the base's routed database with the scripts of commit
+85fa84d, the sign-off command's slack group found setup and hold met at every
+corner in both modes. The same commit takes the old access points off resized
+cells, whose stale pins had left one net open in clean-clone run c9, and
+commit 4ccb055 adds a second repair pass on the extraction where the first
+one's routes still miss. The ECO rounds do not repeat exactly from one
+working folder to another, and K25 is not a clean-checkout run, so the
+revision stays unsigned until such a run passes.
