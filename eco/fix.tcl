@@ -97,6 +97,26 @@ estimate_parasitics -global_routing
 foreach corner $::corners {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
 }
+
+# No access points on the cells that the repair may resize
+# A resized cell keeps its old master's access points, and the incremental routes of
+# its nets would take its pins from them. Run K24's second pass routed every net again
+# in this session after the repair instead, and sign-off then read 7 ends short by up
+# to 0.437 ns, with eco_32020's net at 110 fF against 52 fF before; global routes made
+# in the session of an edit had strayed before too (see eco/route.tcl). Cleared before
+# the repair, the nets that it changes are routed from the pins' shapes, and the
+# others keep their routes.
+foreach inst $::created {
+  clear_access_points $inst
+}
+foreach net [dict keys $::touched_nets] {
+  foreach iterm [$net getITerms] {
+    if {![is_leaf [[$iterm getInst] getMaster]]} {
+      clear_access_points [$iterm getInst]
+    }
+  }
+}
+
 global_route -start_incremental
 # The setup margin of 0.2 ns, as in the rounds, covers the detailed routes of the nets
 # that the repair changes. On run K17 a margin of 0.1 ns stopped at +0.071 ns on this
@@ -134,20 +154,5 @@ if {!$gain || !$routed} {
   exit
 }
 
-# Guides from the new pins of resized cells
-# The incremental routes of a resized cell's nets were made while it still had its old
-# master's access points, so every net is routed again once they are gone. This comes
-# after the slack is judged, since the estimate read after it was 0.27 ns worse on run
-# K24's second pass.
-if {$::swapped} {
-  puts "Cells resized: $::swapped, global routes made again"
-  set routed [expr {![catch {global_route -allow_congestion} message]}]
-  if {!$routed} {
-    puts "ECO global route stopped: $message"
-    file copy -force $::env(ECO_STATE) $::env(ECO_STATE_OUT)
-    file copy -force $::env(ECO_IN) $::env(ECO_OUT)
-    exit
-  }
-}
 write_state $::env(ECO_STATE_OUT)
 write_db $::env(ECO_OUT)
