@@ -67,12 +67,27 @@ Second pass on the extraction (runs K24 and K25)
 
 Commit 4ccb055 adds a second repair on the extraction, on the routes of the
 first, run only where setup at the changed ends or hold at the ends reached
-still misses. On K24's routes it first read +0.089 ns after the repair and
--0.274 ns once every net had new global routes for the four cells it had
-resized, and it kept the database out. The fresh global routes now come
-after the slack is judged, and the repair was then kept at +0.089 ns. On
-K25's routes it found setup +0.113 ns and hold +0.059 ns at the ends reached
-and left the database as it was.
+still misses. On K25's routes it found setup +0.113 ns and hold +0.059 ns at
+the ends reached and left the database as it was.
+
+On K24's routes the second pass resized four cells, and that commit then
+routed every net again in the same session, so that no net kept guides made
+from an old master's access points. Judged after those routes the estimate
+read -0.274 ns, and the pass was kept out. Judged before them it read +0.089
+ns and was kept, and the sign-off command then found the database worse::
+
+    OPEN  slack        41 of 42 items passed
+            fail setup/func/slow_1p08V_125C: -0.43691 ns (at least 0),
+            u_core.u_cmd_decoder.packet_held[42]$_DFFE_PN0P_/Q to
+            u_core.u_cmd_decoder.answer_value[10]$_DFFE_PN0P_/D; 7 of 14195 endpoints miss
+
+On that path the ECO NOR2 ``eco_32013`` drove 66 fF against 45 fF after the
+first pass, and the AOI22 ``eco_32020`` 110 fF against 52 fF. Global routes
+made in the session of an edit had strayed before, in the insert step's
+session (eco/route.tcl). Commit 3bf9ca1 drops the routes of every net and
+clears the access points of the cells that the repair may resize before it
+starts, so that the nets it changes are routed from the pins' shapes and the
+others keep their routes.
 
 The whole ECO with the new scripts (run K25)
 --------------------------------------------
@@ -130,7 +145,7 @@ What failed or went unchecked
 -----------------------------
 
 The drc, lvs, coverage, mutants and gatesim groups did not run on K24 and
-K25. K24's second pass was routed, and its sign-off is not in this record.
+K25. The second pass with commit 3bf9ca1 has not been through sign-off.
 K26 checked only the guides, not a detailed route, and no run yet shows c9's
 open net closed in sign-off. The hold repair at the reached ends stopped
 with RSZ-3009 in K25's second and third rounds, where the end's driver had
