@@ -87,7 +87,18 @@ made in the session of an edit had strayed before, in the insert step's
 session (eco/route.tcl). Commit 3bf9ca1 drops the routes of every net and
 clears the access points of the cells that the repair may resize before it
 starts, so that the nets it changes are routed from the pins' shapes and the
-others keep their routes.
+others keep their routes. The second pass with that commit on K24's routes
+reached +0.113 ns on its estimate with 25 repair cells, and sign-off found::
+
+    OPEN  slack        41 of 42 items passed
+            fail setup/func/slow_1p08V_125C: -0.024174 ns (at least 0),
+            u_core.u_cmd_decoder.packet_held[40]$_DFFE_PN0P_/Q to
+            u_core.u_cmd_decoder.answer_value[9]$_DFFE_PN0P_/D; 1 of 14195 endpoints miss
+
+That path runs through the select's ladder of six buffers again, and then
+through the ECO AOI22 ``eco_32024``, which drives 84 fF for 0.87 ns. The
+second pass thus gained nothing on K24: its estimate, like the first pass's,
+read 0.14 ns better than the routes it led to.
 
 The whole ECO with the new scripts (run K25)
 --------------------------------------------
@@ -145,7 +156,8 @@ What failed or went unchecked
 -----------------------------
 
 The drc, lvs, coverage, mutants and gatesim groups did not run on K24 and
-K25. The second pass with commit 3bf9ca1 has not been through sign-off.
+K25. The second pass has been tried on K24's routes only, where it lost
+0.018 ns, and ``make signoff`` runs it wherever the first pass misses.
 K26 checked only the guides, not a detailed route, and no run yet shows c9's
 open net closed in sign-off. The hold repair at the reached ends stopped
 with RSZ-3009 in K25's second and third rounds, where the end's driver had

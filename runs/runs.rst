@@ -79,6 +79,7 @@ c8_eco    3111b58  sign-off    -0.254    -1.667    +0.001     0         0       
 c9        38c81e9  sign-off    +0.206    0.000     +0.054     0         0        859,520     base level of make signoff from a clean clone: SIGNOFF PASS seb
 c9_eco    38c81e9  sign-off    -0.221    -0.296    met        0         1 open   not read    ECO level in the same run: net14362 left open by the reroute after eco-fix
 c3zi_eco  85fa84d  sign-off    -0.006    -0.006    +0.054     0         0        not read    K22's copy of K17's reroute, hold repair at the ends reached (K24)
+c3zi_eco  3bf9ca1  sign-off    -0.024    -0.024    +0.054     0         0        not read    K24's routes through the second repair pass on the extraction (K24c)
 c3zj_eco  85fa84d  sign-off    +0.113    0.000     +0.054     0         0        not read    whole ECO with fresh access points and hold at the ends reached (K25)
 c9k_eco   85fa84d  ECO route   +0.085    not read  not read   0         not run  not read    c9's third round, last route session again: guides checked only (K26)
 ========  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
