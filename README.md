@@ -189,7 +189,7 @@ K25, the whole ECO from the base's routed database with the scripts of commit
 corner in both modes. The same commit takes the old access points off resized
 cells, whose stale pins had left one net open in clean-clone run c9, and
 commit 4ccb055 adds a second repair pass on the extraction where the first
-one's routes still miss. The ECO does not repeat exactly from run to run
+one's routes still miss, which lost 0.018 ns on K24's routes. The ECO does not repeat exactly from run to run
 (clean-clone run c9 left K17's path at its insert step with the same
 scripts), and K25 is not a clean-checkout run, so the revision stays unsigned
 until such a run passes.
