@@ -134,6 +134,39 @@ the same groups left out as on K24, found::
 
 The row went out of signoff/pending with this record.
 
+Clean-clone run c10
+-------------------
+
+Run c10 is ``make signoff RUN=c10 THREADS=8`` in a fresh clone of commit
+f3b3d39, started at 20:58 and brought forward to 81a77b1 before its ECO
+level began at 23:55. No commit in between changes a file that the base
+stages read. The base level gave ``SIGNOFF PASS seb: 31 passed; not
+applicable: frozen, rebuilt, levels``, with setup +0.206 ns and hold +0.054
+ns, and its own checks failed only on the floorplan check's SRAM pin
+distance, as in runs c8 and c9.
+
+The ECO level's rounds followed run c9's rather than K25's, and its last
+route session read +0.085 ns, as K26 had. The extraction of its reroute read
+-0.032 ns, and the repair on the extraction reached +0.089 ns on its estimate
+with 33 repair cells. The reroute after it started at 5,657 violations,
+against 1,983 to 2,557 in K22, K24, K25 and c9, and stopped in its second
+pass on a pin without access point::
+
+    [ERROR DRT-1231] Pin _53650_/A1 does not have access point
+    DRT-1231 at _53650_/A1: wire of net13586 destroyed
+    Detailed routing again, attempt 2
+
+``_53650_`` is a base AOI22 of the read multiplexer, with two new repair
+buffers in the row below it. The second attempt started at 11,192
+violations, which count the first attempt's markers too, and ended its ten
+passes at 5,663, most of them shorts and spacing on Metal2 and Metal3
+between x 1,100 and 1,300 um and y 1,700 and 1,800 um, where the read
+multiplexer meets the north strip. Whether those markers stand in the
+routed database was not checked. The second pass read -0.056 ns on the
+extraction of that database, reached +0.146 ns on its estimate, and was
+routing again when this record was written, and the session ends before
+the ECO level's sign-off.
+
 Results
 -------
 
