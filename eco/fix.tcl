@@ -98,23 +98,15 @@ foreach corner $::corners {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
 }
 
-# No access points on the cells that the repair may resize
-# A resized cell keeps its old master's access points, and the incremental routes of
-# its nets would take its pins from them. Run K24's second pass routed every net again
-# in this session after the repair instead, and sign-off then read 7 ends short by up
-# to 0.437 ns, with eco_32020's net at 110 fF against 52 fF before; global routes made
-# in the session of an edit had strayed before too (see eco/route.tcl). Cleared before
-# the repair, the nets that it changes are routed from the pins' shapes, and the
-# others keep their routes.
+# No access points on the ECO's cells
+# The legalization after the repair may move them, and their old access points would
+# then lie off their pins. Base cells keep theirs, since the routes of their other pins
+# were made from them. On run c10 this step also cleared the 387 base cells on the ECO's
+# nets, and the reroute after it began at 5,657 violations where the runs before had
+# 1,983 to 2,557, and ended at 5,663. A base cell that the repair resizes loses its
+# access points in repair_eco, and its nets are routed again from the new pins.
 foreach inst $::created {
   clear_access_points $inst
-}
-foreach net [dict keys $::touched_nets] {
-  foreach iterm [$net getITerms] {
-    if {![is_leaf [[$iterm getInst] getMaster]]} {
-      clear_access_points [$iterm getInst]
-    }
-  }
 }
 
 global_route -start_incremental
@@ -123,6 +115,20 @@ global_route -start_incremental
 # estimate and the new routes gave -0.034 ns in sign-off; with 0.2 ns (run K22) the
 # repair went on to +0.143 ns, and its routes met setup by +0.057 ns.
 repair_eco 0.2 1 -max_iterations 200 -skip_last_gasp -sequence sizeup,swap,buffer
+
+# New global routes for the resized cells' nets
+# The repair routed them while the cells still had their old access points. Each pin
+# is taken off its net and put back, so that the incremental router routes the net
+# again from the new master's pins.
+foreach inst $::swapped_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts "Cells resized by the repair, nets routed again: [llength $::swapped_insts]"
 set routed [expr {![catch {global_route -end_incremental -allow_congestion} message]}]
 if {!$routed} {
   puts "ECO incremental global route stopped: $message"

@@ -575,11 +575,13 @@ proc repair_eco {margin slew args} {
   set repair_cells 0
   set resized 0
   set ::swapped 0
+  set ::swapped_insts {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [[$inst getMaster] getName] ne [dict get $masters $name]} {
       clear_access_points $inst
       incr ::swapped
+      lappend ::swapped_insts $inst
     }
     if {![dict exists $masters $name]} {
       lappend ::created $inst
