@@ -91,6 +91,38 @@ if {$pass > 1} {
 # the 96 new buffers' nets open. Repair buffers and resized cells join the ECO cells and
 # are legalized with the base cells locked.
 set eco_wire_length 200
+
+# Copies of the detailed routes
+# On run c10 the repair left 207 nets without their detailed routes, 42 of them base
+# nets whose pins it had not changed, in the read multiplexer's dense rows. The reroute
+# then had to route them all again at once, began at 5,695 violations and stopped on
+# DRT-1231. Each signal net's wire is copied here into a child block and given back
+# after the repair where the net's pins are as before, so only the nets that the repair
+# changed lose their routes. Detaching the wires instead changed the repair itself: its
+# incremental global route stopped with GRT-0232. Copies on new nets of the chip's own
+# block stopped the repair with EST-0104.
+proc pin_list {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set route_store [odb::dbBlock_create $block eco_route_copies]
+set route_copies [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set copy [odb::dbNet_create $route_store "copy[$net getId]"]
+  [odb::dbWire_create $copy] append $wire
+  dict set route_copies [$net getName] [list $copy [pin_list $net]]
+}
+puts "Detailed routes copied: [dict size $route_copies]"
+
 source [file join $eco_dir .. flow global_route.tcl]
 global_route -allow_congestion
 estimate_parasitics -global_routing
@@ -133,6 +165,19 @@ set routed [expr {![catch {global_route -end_incremental -allow_congestion} mess
 if {!$routed} {
   puts "ECO incremental global route stopped: $message"
 }
+
+# Detailed routes given back
+set given 0
+dict for {name copied} $route_copies {
+  lassign $copied copy pins
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL" && [pin_list $net] eq $pins} {
+    [odb::dbWire_create $net] append [$copy getWire]
+    incr given
+  }
+}
+odb::dbBlock_destroy $route_store
+puts "Detailed routes given back: $given"
 
 report_ends "after repair on the extraction"
 set after [worst_setup]
