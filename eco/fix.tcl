@@ -142,6 +142,48 @@ foreach inst $::created {
 }
 
 global_route -start_incremental
+
+# Buffers after slow base drivers
+# On run c10's extraction the worst end ran through the read multiplexer's NAND4
+# _53538_, whose output fell in 1.55 ns across 86 fF to its NOR2, and the NOR2 drove
+# 55 fF in turn. Both are base cells off the ECO's nets, which the repair holds, so it
+# could neither buffer nor size them, and its routes read -0.120 ns. Freeing the base
+# cells on those paths for the repair (trial T6) left it at +0.006 ns on its estimate,
+# against +0.089 ns held. Each held base driver on a path below the repair's margin
+# whose output slews beyond 0.5 ns at the slow corner now gets a buffer, which joins
+# the ECO's cells, before the repair runs.
+set slow_drivers [dict create]
+foreach path [find_timing_paths -to $::changed_ends -path_delay max -corner slow \
+    -group_path_count 200 -endpoint_path_count 10 -slack_max 0.2] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || ![$pin is_driver]} continue
+    if {[get_property $pin slew_max] < 0.5} continue
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL" || [is_leaf [$inst getMaster]] || [lsearch -exact $::created $inst] >= 0} continue
+    dict set slow_drivers [get_full_name $pin] [format %.3f [get_property $pin slew_max]]
+  }
+}
+# The detailed placer is set up first: without it insert_buffer stopped with signal 8
+# in its legalCellPos. Buffers made by the timing engine's netlist commands instead
+# stopped the repair with EST-0104.
+legalize "before the buffers"
+set index 0
+dict for {name slew} $slow_drivers {
+  set net [get_nets -of_objects [sta::find_pin $name]]
+  set buffer_name [get_full_name [insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+    -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index]]
+  set buffer [$block findInst $buffer_name]
+  lappend ::created $buffer
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      touch [$iterm getNet]
+    }
+  }
+  puts "Buffer after slow base driver $name, slew $slew ns: $buffer_name"
+  incr index
+}
+
 # The setup margin of 0.2 ns, as in the rounds, covers the detailed routes of the nets
 # that the repair changes. On run K17 a margin of 0.1 ns stopped at +0.071 ns on this
 # estimate and the new routes gave -0.034 ns in sign-off; with 0.2 ns (run K22) the
