@@ -93,8 +93,8 @@ if {$pass > 1} {
 set eco_wire_length 200
 
 # Copies of the detailed routes
-# On run c10 the repair left 207 nets without their detailed routes, 42 of them base
-# nets whose pins it had not changed, in the read multiplexer's dense rows. The reroute
+# On run c10 the repair left 207 nets without their detailed routes, 133 of them with
+# their pins unchanged, in the read multiplexer's dense rows among others. The reroute
 # then had to route them all again at once, began at 5,695 violations and stopped on
 # DRT-1231. Each signal net's wire is copied here into a child block and given back
 # after the repair where the net's pins are as before, so only the nets that the repair

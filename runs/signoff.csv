@@ -17,17 +17,17 @@ seb,timed_endpoints,48116
 seb,wire_length_um,3.60947e+06
 seb_eco,bench_hits_lost,0
 seb_eco,bench_sustained_mhits,12.8
-seb_eco,cell_area_um2,866245
+seb_eco,cell_area_um2,866474
 seb_eco,core_area_um2,2.3785e+06
 seb_eco,die_area_um2,5.14382e+06
 seb_eco,excepted_endpoints,1619
 seb_eco,exceptions,18
-seb_eco,hold_slack_ns,0.05425
+seb_eco,hold_slack_ns,0.054229
 seb_eco,max_delays_ns,7.5
 seb_eco,multicycles,1
 seb_eco,period_ns,7.5
-seb_eco,power_mw,115.239
-seb_eco,setup_slack_ns,0.11328
+seb_eco,power_mw,115.238
+seb_eco,setup_slack_ns,0.073399
 seb_eco,synth_cells,35427
 seb_eco,timed_endpoints,48308
-seb_eco,wire_length_um,3.68544e+06
+seb_eco,wire_length_um,3.68697e+06

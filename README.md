@@ -162,9 +162,9 @@ grown because they set every other end false.
 
 Release 1.1 left one miss on the revision. Fifteen bits of the decoder's
 answer register miss setup at the slow corner, by up to 0.254 ns and 1.667 ns
-in all (run c8_eco). Six approaches have been taken to it, each with its best
-figure on a final database (runs/eco-moves.rst, runs/eco-diodes.rst and
-runs/eco-hold-access.rst):
+in all (run c8_eco). Seven approaches have been taken to it, each with its best
+figure on a final database (runs/eco-moves.rst, runs/eco-diodes.rst,
+runs/eco-hold-access.rst and runs/eco-fix-routes.rst):
 
 | Approach | Runs | Setup, slow corner | Base cells moved |
 |---|---|---|---|
@@ -174,6 +174,7 @@ runs/eco-hold-access.rst):
 | The above, with antenna diodes that follow the gates they guard (commit 5c81265) | K17 | -0.034 ns, 2 endpoints | 0 |
 | The above, with the repair on the extraction at the rounds' setup margin of 0.2 ns (commit 38c81e9) | K22 | setup met, +0.057 ns; hold missed by 0.0006 ns at one walk table address pin | 0 |
 | The above, with fresh access points on resized cells and hold repair at every end that the ECO's nets reach (commit 85fa84d) | K25 | setup met, +0.113 ns; hold met, +0.054 ns | 0 |
+| The above, with the detailed routes of unchanged nets kept through the repair on the extraction, and a buffer after each slow base driver on the changed ends' paths (commits 3cdf327 and 0902719) | T9, on clean-clone run c10's own reroute | setup met, +0.073 ns; hold met, +0.054 ns | 0 |
 
 In run c8 the worst path ran through the base buffer `fanout17857`, a buf_1
 that drove 115 fF because two antenna diodes had stayed on its net after the
@@ -193,3 +194,19 @@ one's routes still miss, which lost 0.018 ns on K24's routes. The ECO does not r
 (clean-clone run c9 left K17's path at its insert step with the same
 scripts), and K25 is not a clean-checkout run, so the revision stays unsigned
 until such a run passes.
+
+Clean-clone run c10 followed c9's path and stopped in the reroute after its
+repair on the extraction, with 5,663 violations left. The repair had taken
+the detailed routes off 207 nets, 133 of them with unchanged pins in the
+read multiplexer's dense rows, and the reroute could not route them all
+again at once. Commit 3cdf327 keeps a copy of every route through the repair
+and gives back those of unchanged nets, and on c10's databases (trial T5)
+the reroute then ended clean, but its routes read -0.120 ns. That path ran
+through the read multiplexer's NAND4 `_53538_`, a held base cell that drove
+86 fF in 1.55 ns. Commit 0902719 puts a buffer after each held base driver
+that slews beyond 0.5 ns on the changed ends' paths before the repair, and
+trial T9 then met setup by +0.073 ns and hold by +0.054 ns in the sign-off
+command's slack group, with 583 cells added, 117 removed and none moved
+(runs/eco-fix-routes.rst). The drc, lvs, coverage, mutants and gatesim groups
+did not run on T9, and no clean-checkout run has yet made the ECO with these
+commits.
