@@ -133,10 +133,8 @@ foreach corner $::corners {
 # No access points on the ECO's cells
 # The legalization after the repair may move them, and their old access points would
 # then lie off their pins. Base cells keep theirs, since the routes of their other pins
-# were made from them. On run c10 this step also cleared the 387 base cells on the ECO's
-# nets, and the reroute after it began at 5,657 violations where the runs before had
-# 1,983 to 2,557, and ended at 5,663. A base cell that the repair resizes loses its
-# access points in repair_eco, and its nets are routed again from the new pins.
+# were made from them. A base cell that the repair resizes loses its access points in
+# repair_eco, and its nets are routed again from the new pins below.
 foreach inst $::created {
   clear_access_points $inst
 }
