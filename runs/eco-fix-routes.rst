@@ -158,11 +158,49 @@ base's own figure, in both modes. The command counts 583 cells added, 117
 removed, 5 resized and none moved. runs/signoff.csv holds these figures for
 the ECO level, from that ``--record``.
 
+Clean-clone run c11
+-------------------
+
+Run c11 is ``make signoff RUN=c11 THREADS=8`` in a fresh clone of commit
+0f5ded5, started at 03:24. It was brought forward to 3cdf327 at 04:42, to
+0902719 at 06:23 and to f363fb2 at 08:05, before its ECO level reached the
+repair on the extraction. None of these commits changes a file that the base
+stages read. The trials above ran beside it, and its base level took 4 hours
+9 minutes against c10's 2 hours 57 minutes.
+
+The base's routed database is c10's byte for byte. Its sign-off command
+passed::
+
+    PASS  drc          3 of 3 items passed, 6641 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS seb: 31 passed; not applicable: frozen, rebuilt, levels
+
+with setup +0.206 ns, hold +0.054 ns and 859,516 um2 of cells, and the
+status line reads ``make signoff, base: failed: check-floorplan``, the
+pending SRAM pin distance. The scan shift simulation found 2,278 flip-flops
+in each chain.
+
+The ECO level began at 07:33. Its second repair round already differed from
+c10's (the global route's via counts), so it took a path of its own. Its
+extraction read -0.209 ns at the changed ends before the repair on the
+extraction, against c10's -0.032 ns. That step put buffers after eight slow
+base drivers, the six of T9 among them, and reached +0.213 ns on its estimate
+with 30 repair cells::
+
+    Buffer after slow base driver _53538_/Y, slew 1.547 ns: eco_slew_buffer_318113
+    ECO worst setup slack before repair -0.209 ns, after 0.213 ns
+
+Its reroute was in its fourth pass (1,981, 561, 576 violations) when this
+record was written, and its sign-off cannot end within the session, so c11
+is no release.
+
 What failed or went unchecked
 -----------------------------
 
-The drc, lvs, coverage, mutants and gatesim groups did not run on T9, and T9
-is no clean-checkout run: it remade the ECO's repair on the extraction in
+A second sign-off run on T9's database with ``--only drc,lvs,coverage,
+mutants,gatesim`` at two threads passed coverage (3 items), lvs (27 of 27),
+gatesim (18 of 18) and mutants (2 of 2), and its drc group had not ended
+when this record was written. T9 is no clean-checkout run: it remade the ECO's repair on the extraction in
 c10's clone from c10's reroute, with the scripts of commit 0902719. Which
 part of the repair takes the wires off nets whose pins it leaves as they
 were was not traced. K25's repair had left 151 nets without wires, and its
