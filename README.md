@@ -207,6 +207,9 @@ through the read multiplexer's NAND4 `_53538_`, a held base cell that drove
 that slews beyond 0.5 ns on the changed ends' paths before the repair, and
 trial T9 then met setup by +0.073 ns and hold by +0.054 ns in the sign-off
 command's slack group, with 583 cells added, 117 removed and none moved
-(runs/eco-fix-routes.rst). The drc, lvs, coverage, mutants and gatesim groups
-did not run on T9, and no clean-checkout run has yet made the ECO with these
-commits.
+(runs/eco-fix-routes.rst). The lvs, gatesim, mutants and coverage groups
+passed on T9 as well, its drc group had not ended, and no clean-checkout run
+has yet made the ECO to its sign-off with these commits. Clean-clone run c11
+signed off the base again (`SIGNOFF PASS seb`, with c10's routed database
+byte for byte), and its ECO level reached +0.213 ns on the repair's estimate
+before the session ended in its reroute.
