@@ -190,9 +190,17 @@ with 30 repair cells::
     Buffer after slow base driver _53538_/Y, slew 1.547 ns: eco_slew_buffer_318113
     ECO worst setup slack before repair -0.209 ns, after 0.213 ns
 
-Its reroute was in its fourth pass (1,981, 561, 576 violations) when this
-record was written, and its sign-off cannot end within the session, so c11
-is no release.
+Its reroute began at 1,981 violations and ended clean. The second pass then
+read its routes at +0.004 ns at the changed ends and +0.059 ns of hold at
+the ends reached, and left them as they were::
+
+    ECO fix pass 2: worst setup slack 0.004 ns at the changed ends, worst hold slack 0.059 ns at the ends reached
+    ECO repair on the extraction kept out: timing met
+
+The estimate read 0.209 ns better than the routes, as in T9. The level's
+final stage was running when this record was written, and its sign-off
+command cannot end within the session, so c11 is no release and its ECO
+level is not signed off.
 
 What failed or went unchecked
 -----------------------------

@@ -211,5 +211,6 @@ command's slack group, with 583 cells added, 117 removed and none moved
 passed on T9 as well, its drc group had not ended, and no clean-checkout run
 has yet made the ECO to its sign-off with these commits. Clean-clone run c11
 signed off the base again (`SIGNOFF PASS seb`, with c10's routed database
-byte for byte), and its ECO level reached +0.213 ns on the repair's estimate
-before the session ended in its reroute.
+byte for byte). Its ECO level, with these commits, routed clean after the
+repair and read +0.004 ns of setup and +0.059 ns of hold on the project's own
+extraction. Its sign-off command had not run when this was written.
