@@ -3,7 +3,7 @@
 // cycle selects the crystal's half and forms the two partial products of the
 // gain, and the last cycle adds the offset, clamps the energy and adds the
 // time skew. A table write asks the merge to hold and takes the following cycle,
-// in which no hit can arrive.
+// in which no hit can arrive. During a pipeline reset the write waits.
 module calib (
   input  logic        clk,
   input  logic        rst_n,
@@ -36,7 +36,9 @@ module calib (
   assign table_request = table_write & ~table_select[1];
   assign hold = table_request;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The slot drives the write enables and the address select, so it clears on
+  // a clock edge and a reset never ends a write part way through the cycle.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_slot <= 1'b0;
     end else begin

@@ -12,6 +12,7 @@ module clusterer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        count_rst_n,
   input  logic [8:0]  window,
   input  logic        rec_valid,
   input  logic [8:0]  rec_crystal,
@@ -436,7 +437,6 @@ module clusterer #(
       close_time <= '0;
       close_multiplicity <= '0;
       close_primary_energy <= '0;
-      evicted <= 1'b0;
     end else begin
       close_valid <= displacing | any_closed;
       close_crystal <= leave_crystal;
@@ -444,6 +444,15 @@ module clusterer #(
       close_time <= leave_time;
       close_multiplicity <= leave_count;
       close_primary_energy <= leave_primary_energy;
+    end
+  end
+
+  // Count event on the core reset, so an eviction in the cycle before a
+  // pipeline reset starts is still counted
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
+      evicted <= 1'b0;
+    end else begin
       evicted <= leave_evicted;
     end
   end

@@ -1,9 +1,11 @@
 // The decoder synchronizes the packet toggle from the downlink domain, and
 // each change takes the held packet into a core register that stays still
-// until its command has finished. The next cycle checks length, type, table
+// until its command has finished. The taken toggle goes back to the receiver,
+// which keeps the packet until then. The next cycle checks length, type, table
 // number and check byte and starts a register write or read, a table write
-// held until table_ack, or a time sync. A read answer that finds the framer's
-// queue full is dropped and counted, so the decoder never waits for the uplink.
+// held until table_ack, or a time sync held until the reorder buffer takes it.
+// A read answer that finds the framer's queue full is dropped and counted, so
+// the decoder never waits for the uplink.
 module cmd_decoder (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,6 +15,7 @@ module cmd_decoder (
   input  logic [63:0] packet_data,
   input  logic        packet_length_ok,
   input  logic        downlink_soft_reset,
+  output logic        packet_taken,
 
   // Register port
   output logic        reg_write,
@@ -32,6 +35,7 @@ module cmd_decoder (
   // Time sync
   output logic        sync_valid,
   output logic [23:0] sync_time,
+  input  logic        sync_taken,
 
   // Read answers
   output logic        answer_valid,
@@ -79,7 +83,11 @@ module cmd_decoder (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign packet_taken = toggle_taken;
+
+  // The held packet gives the table write's address, data, halves and table,
+  // so it clears on a clock edge, never part way through a table write.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       packet_held <= '0;
       packet_length_held <= 1'b0;
@@ -132,18 +140,28 @@ module cmd_decoder (
     if (!rst_n) begin
       reg_write <= 1'b0;
       reg_read <= 1'b0;
-      sync_valid <= 1'b0;
       bad_packet <= 1'b0;
     end else begin
       reg_write <= packet_loaded & packet_good & (packet_type == TypeRegisterWrite);
       reg_read <= packet_loaded & packet_good & (packet_type == TypeRegisterRead);
-      sync_valid <= packet_loaded & packet_good & (packet_type == TypeTimeSync);
       bad_packet <= packet_loaded & ~packet_good;
     end
   end
 
-  // Table write, held until the owner takes it
+  // Time sync, held while the pipeline is in reset
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_valid <= 1'b0;
+    end else if (packet_loaded & packet_good & (packet_type == TypeTimeSync)) begin
+      sync_valid <= 1'b1;
+    end else if (sync_taken) begin
+      sync_valid <= 1'b0;
+    end
+  end
+
+  // Table write, held until the owner takes it
+  // The request reaches the table write enables, so it clears on a clock edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_write <= 1'b0;
     end else if (packet_loaded & packet_good & (packet_type == TypeTableWrite)) begin

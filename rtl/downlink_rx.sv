@@ -1,8 +1,9 @@
 // The downlink receiver shifts in two bits a clock and counts the clocks of
 // each run of downlink_valid. When valid falls, it holds the last 64 bits and
 // a flag for a run of exactly 32 clocks for the core and flips packet_toggle.
-// A run that is already going when the reset ends is ignored, so a packet cut
-// by a reset is never handed over.
+// The held packet stays until the core's taken toggle, synchronized back,
+// matches packet_toggle. A run that is already going when the reset ends is
+// ignored, so a packet cut by a reset is never handed over.
 module downlink_rx (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,7 +11,8 @@ module downlink_rx (
   input  logic        downlink_valid,
   output logic        packet_toggle,
   output logic [63:0] packet_data,
-  output logic        packet_length_ok
+  output logic        packet_length_ok,
+  input  logic        packet_taken
 );
 
   localparam logic [5:0] PacketClocks = 6'd32;
@@ -61,13 +63,29 @@ module downlink_rx (
 
   assign packet_end = receiving & ~downlink_valid;
 
+  // Acknowledgment from the core
+  logic taken_synced;
+  logic packet_free;
+
+  sync_2ff u_taken_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (packet_taken),
+    .data_out (taken_synced)
+  );
+
+  assign packet_free = (taken_synced == packet_toggle);
+
   // Held packet and toggle
+  // The core takes a packet within a few of its cycles and the next one needs
+  // 33 clocks, so a packet that ends before the last one is taken never occurs
+  // in operation. It would be dropped, and the assertion below reports it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_data <= '0;
       packet_length_ok <= 1'b0;
       packet_toggle <= 1'b0;
-    end else if (packet_end) begin
+    end else if (packet_end & packet_free) begin
       packet_data <= shift_data;
       packet_length_ok <= (run_length == PacketClocks);
       packet_toggle <= ~packet_toggle;
@@ -78,6 +96,10 @@ module downlink_rx (
   /* verilator lint_off SYNCASYNCNET */
   run_counted: assert property (@(posedge clk) disable iff (!rst_n)
     !receiving | (run_length != 6'd0));
+
+  // A packet ends only after the core has taken the one before
+  taken_in_time: assert property (@(posedge clk) disable iff (!rst_n)
+    !packet_end | packet_free);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -1,10 +1,11 @@
 // Merge of the eight link FIFOs into one hit stream. A round robin starting
 // after the last link served takes at most one word per cycle and none while
-// calibration holds for a table write. Words of disabled links are read and
-// discarded, so their FIFOs keep draining.
+// calibration holds for a table write or the merge is in reset. Words of
+// disabled links are read and discarded, so their FIFOs keep draining.
 module hit_merge (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         count_rst_n,
   input  logic [7:0]   link_enable,
   input  logic [7:0]   fifo_empty,
   input  logic [319:0] fifo_data,
@@ -17,6 +18,19 @@ module hit_merge (
   output logic [7:0]   link_hit
 );
 
+  // Out of reset
+  // The link FIFOs' read sides are not on the pipeline reset, so no word is
+  // read until the cycle after the merge's own reset ends.
+  logic active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+    end else begin
+      active <= 1'b1;
+    end
+  end
+
   // Round robin
   logic [7:0] request;
   logic [7:0] after_last;
@@ -26,7 +40,7 @@ module hit_merge (
   logic [7:0] grant;
   logic [2:0] last_link;
 
-  assign request = ~fifo_empty & {8{~hold}};
+  assign request = ~fifo_empty & {8{~hold & active}};
   assign after_last = ~((8'd2 << last_link) - 8'd1);
   assign masked = request & after_last;
   assign first_masked = masked & (~masked + 8'd1);
@@ -61,17 +75,29 @@ module hit_merge (
     if (!rst_n) begin
       last_link <= '0;
       hit_valid <= 1'b0;
-      link_hit <= '0;
     end else begin
       hit_valid <= enabled;
-      link_hit <= grant & link_enable;
       if (taken) begin
         last_link <= link;
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Count event
+  // It is on the core reset, so a hit taken in the cycle before a pipeline
+  // reset starts is counted although the reset discards it.
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
+      link_hit <= '0;
+    end else begin
+      link_hit <= grant & link_enable;
+    end
+  end
+
+  // Hit fields
+  // The crystal number addresses the calibration tables, so these registers
+  // clear on a clock edge, never part way through a table write.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_crystal <= '0;
       hit_time <= '0;

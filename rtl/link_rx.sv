@@ -15,7 +15,9 @@ module link_rx (
   output logic        lost_sticky,
   output logic        invalid_sticky,
   input  logic        fifo_full,
-  output logic        overflow_sticky
+  output logic        overflow_sticky,
+  output logic        lost_toggle,
+  output logic        overflow_toggle
 );
 
   localparam logic [39:0] Comma = 40'hBC5A5A5BFF;
@@ -123,6 +125,19 @@ module link_rx (
       lost_sticky <= lost_sticky | alignment_lost;
       invalid_sticky <= invalid_sticky | (word_done & is_invalid);
       overflow_sticky <= overflow_sticky | (word_done & is_hit & fifo_full);
+    end
+  end
+
+  // Event toggles for the interrupt bits
+  // Each alignment loss and each overflow flips its toggle, at most once a
+  // word, so the core sees every event even while the sticky flag is set.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_toggle <= 1'b0;
+      overflow_toggle <= 1'b0;
+    end else begin
+      lost_toggle <= lost_toggle ^ alignment_lost;
+      overflow_toggle <= overflow_toggle ^ (word_done & is_hit & fifo_full);
     end
   end
 

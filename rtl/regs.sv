@@ -1,8 +1,9 @@
 // The register file holds the configuration, the interrupt status and mask,
 // the 32-bit event counters and the soft reset counters, and answers reads
-// combinationally from the address. The link status flags arrive from the
-// link clock domains through two-flop synchronizers, and their rising edges
-// set the alignment-loss and overflow interrupt bits.
+// combinationally from the address. The link status flags and the links'
+// event toggles arrive from the link clock domains through two-flop
+// synchronizers, and each change of a toggle sets the alignment-loss or
+// overflow interrupt bit.
 module regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -44,6 +45,8 @@ module regs (
   input  logic [7:0]  link_lost,
   input  logic [7:0]  link_overflow,
   input  logic [7:0]  link_invalid,
+  input  logic [7:0]  link_lost_toggle,
+  input  logic [7:0]  link_overflow_toggle,
 
   // Status
   input  logic [23:0] local_time,
@@ -164,24 +167,40 @@ module regs (
     );
   end
 
-  // Sticky flag edges
-  logic [7:0] lost_last;
-  logic [7:0] overflow_last;
-  logic       lost_rise;
-  logic       overflow_rise;
+  // Link event toggles
+  logic [15:0] link_event_raw;
+  logic [15:0] link_event;
+
+  assign link_event_raw = {link_overflow_toggle, link_lost_toggle};
+
+  for (genvar i = 0; i < 16; i++) begin : g_event_sync
+    sync_2ff u_sync (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .data_in  (link_event_raw[i]),
+      .data_out (link_event[i])
+    );
+  end
+
+  // Toggle changes
+  // A link soft reset returns the link's toggles to 0, which is no event, so
+  // changes are not taken while that link's reset counter runs.
+  logic [15:0] event_last;
+  logic [15:0] event_change;
+  logic        lost_event;
+  logic        overflow_event;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lost_last <= '0;
-      overflow_last <= '0;
+      event_last <= '0;
     end else begin
-      lost_last <= link_status[15:8];
-      overflow_last <= link_status[23:16];
+      event_last <= link_event;
     end
   end
 
-  assign lost_rise = |(link_status[15:8] & ~lost_last);
-  assign overflow_rise = |(link_status[23:16] & ~overflow_last);
+  assign event_change = (link_event ^ event_last) & ~{2{link_soft_reset}};
+  assign lost_event = |event_change[7:0];
+  assign overflow_event = |event_change[15:8];
 
   // Interrupt status
   // A hardware set in the cycle of a write-one clear wins, so no event is lost.
@@ -189,8 +208,8 @@ module regs (
   logic [8:0] irq_set;
   logic [8:0] irq_clear;
 
-  assign irq_set = {overflow_rise,
-                    lost_rise,
+  assign irq_set = {overflow_event,
+                    lost_event,
                     read_dropped,
                     bad_packet,
                     sync_step,

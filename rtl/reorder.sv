@@ -3,16 +3,19 @@
 // the drain point, the second reads the slot's occupancy, decides late, early
 // or overflow after any drain of that cycle, and writes the bank the count
 // selects. The drain reads one due slot from all banks on port B when the
-// sorter will have room for it, and a large time-sync step flushes the banks
-// once the records already read have left.
+// sorter will have room for it and the walk stage does not hold it, and a
+// large time-sync step flushes the banks once the records already read have left.
 
 module reorder (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        count_rst_n,
     input  logic [23:0] time_increment,
     input  logic [16:0] drain_delay,
     input  logic        sync_valid,
     input  logic [23:0] sync_time,
+    output logic        sync_taken,
+    input  logic        walk_hold,
     input  logic        cal_valid,
     input  logic [8:0]  cal_crystal,
     input  logic [23:0] cal_time,
@@ -33,6 +36,23 @@ module reorder (
 );
 
     localparam int unsigned ALLOWANCE = 16;
+
+    // Out of reset
+    // A time sync that arrives during a pipeline reset waits in the decoder
+    // and is taken from the second cycle after the reset ends.
+    logic active;
+    logic sync_accept;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active <= 1'b0;
+        end else begin
+            active <= 1'b1;
+        end
+    end
+
+    assign sync_accept = sync_valid & active;
+    assign sync_taken = sync_accept;
 
     logic        drain_now;
     logic        flush_now;
@@ -58,7 +78,7 @@ module reorder (
         if (!rst_n) begin
             time_integer <= 24'd0;
             time_fraction <= 16'd0;
-        end else if (sync_valid) begin
+        end else if (sync_accept) begin
             time_integer <= sync_time;
             time_fraction <= 16'd0;
         end else begin
@@ -124,8 +144,8 @@ module reorder (
             sync_target <= 16'd0;
             sync_previous_target <= 16'd0;
         end else begin
-            sync_last <= sync_valid;
-            if (sync_valid) begin
+            sync_last <= sync_accept;
+            if (sync_accept) begin
                 sync_target <= sync_time[23:8] - {7'd0, drain_delay[16:8]} - {15'd0, sync_borrow};
                 sync_previous_target <= delayed_slot;
             end
@@ -140,13 +160,21 @@ module reorder (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             flush_pending <= 1'b0;
-            sync_step <= 1'b0;
         end else begin
             if (sync_last && sync_large) begin
                 flush_pending <= 1'b1;
             end else if (flush_now) begin
                 flush_pending <= 1'b0;
             end
+        end
+    end
+
+    // Count events are on the core reset, so an event in the cycle before a
+    // pipeline reset starts is still counted.
+    always_ff @(posedge clk or negedge count_rst_n) begin
+        if (!count_rst_n) begin
+            sync_step <= 1'b0;
+        end else begin
             sync_step <= sync_last && sync_large;
         end
     end
@@ -291,8 +319,8 @@ module reorder (
     end
 
     // drop events
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge count_rst_n) begin
+        if (!count_rst_n) begin
             drop_late <= 1'b0;
             drop_early <= 1'b0;
             drop_overflow <= 1'b0;
@@ -402,7 +430,7 @@ module reorder (
         end
     end
 
-    assign drain_now = slot_due && !flush_pending && sorter_room;
+    assign drain_now = slot_due && !flush_pending && sorter_room && !walk_hold;
     assign flush_now = flush_pending && !in_flight_valid && !pins_valid && cycles_left == 3'd0;
 
     // drain point and its predecode
@@ -455,10 +483,16 @@ module reorder (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             flush <= 1'b0;
+        end else begin
+            flush <= flush_now;
+        end
+    end
+
+    always_ff @(posedge clk or negedge count_rst_n) begin
+        if (!count_rst_n) begin
             drop_sync_valid <= 1'b0;
             drop_sync_count <= 11'd0;
         end else begin
-            flush <= flush_now;
             drop_sync_valid <= flush_now;
             if (flush_now) begin
                 drop_sync_count <= held_count + {10'd0, accepted_last} + {10'd0, stage1_valid} + {10'd0, stage2_valid};

@@ -40,8 +40,12 @@ module seb_core #(
   // Each reset synchronizer joins rst_n and the soft reset level of its
   // domain at its asynchronous input. The core reset has no soft reset, so
   // the decoder and the registers stay out of every soft reset.
+  // Both resets clear most registers asynchronously and the registers in front
+  // of the table macros' write pins on a clock edge.
+  /* verilator lint_off SYNCASYNCNET */
   logic core_rst_n;
   logic pipe_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
 
   reset_sync u_core_rst_sync (
     .clk        (core_clk),
@@ -70,6 +74,8 @@ module seb_core #(
   logic [7:0]   link_lost;
   logic [7:0]   link_overflow;
   logic [7:0]   link_invalid;
+  logic [7:0]   link_lost_toggle;
+  logic [7:0]   link_overflow_toggle;
   logic [7:0]   fifo_read;
   logic [7:0]   fifo_empty;
   logic [319:0] fifo_data;
@@ -118,7 +124,9 @@ module seb_core #(
       .lost_sticky     (link_lost[i]),
       .invalid_sticky  (link_invalid[i]),
       .fifo_full       (fifo_full[i]),
-      .overflow_sticky (link_overflow[i])
+      .overflow_sticky (link_overflow[i]),
+      .lost_toggle     (link_lost_toggle[i]),
+      .overflow_toggle (link_overflow_toggle[i])
     );
 
     link_fifo u_link_fifo (
@@ -147,6 +155,7 @@ module seb_core #(
   hit_merge u_hit_merge (
     .clk         (core_clk),
     .rst_n       (pipe_rst_n),
+    .count_rst_n (core_rst_n),
     .link_enable (link_enable),
     .fifo_empty  (fifo_empty),
     .fifo_data   (fifo_data),
@@ -201,6 +210,8 @@ module seb_core #(
   // Reorder buffer
   logic        sync_valid;
   logic [23:0] sync_time;
+  logic        sync_taken;
+  logic        walk_hold;
   logic        rec_valid;
   logic [8:0]  rec_crystal;
   logic [23:0] rec_time;
@@ -218,10 +229,13 @@ module seb_core #(
   reorder u_reorder (
     .clk             (core_clk),
     .rst_n           (pipe_rst_n),
+    .count_rst_n     (core_rst_n),
     .time_increment  (time_increment),
     .drain_delay     (drain_delay),
     .sync_valid      (sync_valid),
     .sync_time       (sync_time),
+    .sync_taken      (sync_taken),
+    .walk_hold       (walk_hold),
     .cal_valid       (cal_valid),
     .cal_crystal     (cal_crystal),
     .cal_time        (cal_time),
@@ -255,6 +269,7 @@ module seb_core #(
   ) u_clusterer (
     .clk                  (core_clk),
     .rst_n                (pipe_rst_n),
+    .count_rst_n          (core_rst_n),
     .window               (window),
     .rec_valid            (rec_valid),
     .rec_crystal          (rec_crystal),
@@ -278,6 +293,7 @@ module seb_core #(
   walk_corr u_walk_corr (
     .clk                  (core_clk),
     .rst_n                (pipe_rst_n),
+    .core_rst_n           (core_rst_n),
     .walk_enable          (walk_enable),
     .close_valid          (close_valid),
     .close_crystal        (close_crystal),
@@ -291,6 +307,7 @@ module seb_core #(
     .table_addr           (table_addr),
     .table_data           (table_data),
     .table_ack            (walk_table_ack),
+    .walk_hold            (walk_hold),
     .cluster_valid        (cluster_valid),
     .cluster_data         (cluster_data)
   );
@@ -319,6 +336,7 @@ module seb_core #(
   uplink_framer u_uplink_framer (
     .clk             (core_clk),
     .rst_n           (pipe_rst_n),
+    .count_rst_n     (core_rst_n),
     .cluster_valid   (cluster_valid),
     .cluster_data    (cluster_data),
     .answer_valid    (answer_valid),
@@ -382,6 +400,7 @@ module seb_core #(
   logic        packet_toggle;
   logic [63:0] packet_data;
   logic        packet_length_ok;
+  logic        packet_taken;
 
   downlink_rx u_downlink_rx (
     .clk              (downlink_clock),
@@ -390,7 +409,8 @@ module seb_core #(
     .downlink_valid   (downlink_valid),
     .packet_toggle    (packet_toggle),
     .packet_data      (packet_data),
-    .packet_length_ok (packet_length_ok)
+    .packet_length_ok (packet_length_ok),
+    .packet_taken     (packet_taken)
   );
 
   // Command decoder
@@ -409,6 +429,7 @@ module seb_core #(
     .packet_data         (packet_data),
     .packet_length_ok    (packet_length_ok),
     .downlink_soft_reset (downlink_soft_reset),
+    .packet_taken        (packet_taken),
     .reg_write           (reg_write),
     .reg_read            (reg_read),
     .reg_addr            (reg_addr),
@@ -422,6 +443,7 @@ module seb_core #(
     .table_ack           (table_ack),
     .sync_valid          (sync_valid),
     .sync_time           (sync_time),
+    .sync_taken          (sync_taken),
     .answer_valid        (answer_valid),
     .answer_data         (answer_data),
     .answer_room         (answer_room),
@@ -460,6 +482,8 @@ module seb_core #(
     .link_lost           (link_lost),
     .link_overflow       (link_overflow),
     .link_invalid        (link_invalid),
+    .link_lost_toggle    (link_lost_toggle),
+    .link_overflow_toggle (link_overflow_toggle),
     .local_time          (local_time),
     .fifo_level          (fifo_level),
     .link_soft_reset     (link_soft_reset),

@@ -8,6 +8,7 @@
 module uplink_framer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        count_rst_n,
 
   // Closed clusters
   input  logic        cluster_valid,
@@ -62,9 +63,9 @@ module uplink_framer (
 
   assign fifo_level = level;
 
-  // Drop event
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Drop event, on the core reset like every count event
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
       cluster_dropped <= 1'b0;
     end else begin
       cluster_dropped <= cluster_valid & level[8];

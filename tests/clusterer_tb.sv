@@ -46,6 +46,7 @@ module clusterer_tb;
   ) dut (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .count_rst_n          (rst_n),
     .window               (window),
     .rec_valid            (rec_valid),
     .rec_crystal          (rec_crystal),
