@@ -1,6 +1,6 @@
 --- a/rtl/regs.sv
 +++ b/rtl/regs.sv
-@@ -24,6 +24,7 @@
+@@ -25,6 +25,7 @@
    output logic [8:0]  window,
    output logic [23:0] time_increment,
    output logic [16:0] drain_delay,
@@ -8,7 +8,7 @@
  
    // Counter events
    input  logic [7:0]  link_hit,
-@@ -38,6 +39,7 @@
+@@ -39,6 +40,7 @@
    input  logic        cluster_dropped,
    input  logic        bad_packet,
    input  logic        read_dropped,
@@ -16,7 +16,7 @@
  
    // Link status from the link clock domains
    input  logic [7:0]  link_aligned,
-@@ -99,6 +101,7 @@
+@@ -102,6 +104,7 @@
    logic write_irq_mask;
    logic write_irq_status;
    logic write_counter_clear;
@@ -24,7 +24,7 @@
    logic counter_clear;
  
    assign write_control = reg_write & (reg_addr == AddrControl);
-@@ -109,6 +112,7 @@
+@@ -112,6 +115,7 @@
    assign write_irq_mask = reg_write & (reg_addr == AddrIrqMask);
    assign write_irq_status = reg_write & (reg_addr == AddrIrqStatus);
    assign write_counter_clear = reg_write & (reg_addr == AddrCounterClear);
@@ -32,7 +32,7 @@
    assign counter_clear = write_counter_clear & reg_wdata[0];
  
    // Configuration registers
-@@ -142,6 +146,15 @@
+@@ -145,6 +149,15 @@
      end
    end
  
@@ -48,7 +48,7 @@
    assign link_enable = control[7:0];
    assign cal_enable = control[8];
    assign walk_enable = control[9];
-@@ -288,6 +301,29 @@
+@@ -307,6 +320,29 @@
      end
    end
  
@@ -78,7 +78,7 @@
    // Soft reset counters
    // A write of one starts or restarts a reset that is held for 32 cycles.
    logic [SoftResetBits-1:0] soft_reset_start;
-@@ -317,6 +353,20 @@
+@@ -336,6 +372,20 @@
    assign downlink_soft_reset = soft_reset_active[8];
    assign pipe_soft_reset = soft_reset_active[9];
  
@@ -99,7 +99,7 @@
    // Read multiplexer
    always_comb begin
      reg_rdata = '0;
-@@ -350,11 +400,12 @@
+@@ -369,11 +419,12 @@
        AddrClustersDropped: reg_rdata = counter_value[15];
        AddrBadPackets:      reg_rdata = counter_value[16];
        AddrReadsDropped:    reg_rdata = counter_value[17];
@@ -123,7 +123,7 @@
    logic [7:0]  link_soft_reset;
    logic        downlink_soft_reset;
    logic        pipe_soft_reset;
-@@ -274,11 +275,13 @@
+@@ -289,12 +290,14 @@
    // Walk correction
    logic        cluster_valid;
    logic [47:0] cluster_data;
@@ -132,14 +132,15 @@
    walk_corr u_walk_corr (
      .clk                  (core_clk),
      .rst_n                (pipe_rst_n),
+     .core_rst_n           (core_rst_n),
      .walk_enable          (walk_enable),
 +    .energy_floor         (energy_floor),
      .close_valid          (close_valid),
      .close_crystal        (close_crystal),
      .close_energy         (close_energy),
-@@ -292,7 +295,8 @@
-     .table_data           (table_data),
+@@ -309,7 +312,8 @@
      .table_ack            (walk_table_ack),
+     .walk_hold            (walk_hold),
      .cluster_valid        (cluster_valid),
 -    .cluster_data         (cluster_data)
 +    .cluster_data         (cluster_data),
@@ -147,7 +148,7 @@
    );
  
    // Uplink pause synchronizer
-@@ -444,6 +448,7 @@
+@@ -466,6 +470,7 @@
      .window              (window),
      .time_increment      (time_increment),
      .drain_delay         (drain_delay),
@@ -155,7 +156,7 @@
      .link_hit            (link_hit),
      .drop_late           (drop_late),
      .drop_early          (drop_early),
-@@ -456,6 +461,7 @@
+@@ -478,6 +483,7 @@
      .cluster_dropped     (cluster_dropped),
      .bad_packet          (bad_packet),
      .read_dropped        (read_dropped),
@@ -165,26 +166,27 @@
      .link_overflow       (link_overflow),
 --- a/rtl/walk_corr.sv
 +++ b/rtl/walk_corr.sv
-@@ -2,12 +2,15 @@
- // clusters wait in a four-entry queue, the head reads the walk table at its
- // primary energy bits [11:4], and the read word is registered at the macro
- // pins before it is sign-extended and subtracted. A table write takes the port
--// for one cycle and the queue holds in that cycle.
-+// for one cycle and the queue holds in that cycle. A cluster whose energy sum
-+// lies below the energy floor is dropped at the queue entry and reported on
-+// floor_drop.
+@@ -5,13 +5,16 @@
+ // once into a one-word buffer, which every later read at its address uses in
+ // place of the macro's word, and it takes the port in the next cycle in which
+ // the queue has room. While the queue stays full, the drain of the reorder
+-// buffer is held until the buffered word is written.
++// buffer is held until the buffered word is written. A cluster whose energy
++// sum lies below the energy floor is dropped at the queue entry and reported
++// on floor_drop.
  
  module walk_corr (
    input  logic        clk,
    input  logic        rst_n,
+   input  logic        core_rst_n,
    input  logic        walk_enable,
 +  input  logic [11:0] energy_floor,
    input  logic        close_valid,
    input  logic [8:0]  close_crystal,
    input  logic [11:0] close_energy,
-@@ -23,7 +26,8 @@
-   /* verilator lint_on UNUSEDSIGNAL */
+@@ -28,7 +31,8 @@
    output logic        table_ack,
+   output logic        walk_hold,
    output logic        cluster_valid,
 -  output logic [47:0] cluster_data
 +  output logic [47:0] cluster_data,
@@ -192,7 +194,7 @@
  );
  
    localparam int DEPTH = 4;
-@@ -43,6 +47,17 @@
+@@ -48,6 +52,17 @@
    assign queue_full = queue_count == 3'(DEPTH);
    assign queue_empty = queue_count == 3'd0;
  
@@ -207,17 +209,19 @@
 +  assign close_keep = close_valid & !below_floor;
 +  assign floor_drop = close_valid & below_floor;
 +
-   // Port arbitration. The write waits only while the queue is full, so a
-   // cluster arriving in the write cycle always finds an entry.
-   logic table_grant;
-@@ -78,13 +93,13 @@
-       read_pointer <= '0;
-       queue_count <= '0;
-     end else begin
--      if (close_valid) begin
-+      if (close_keep) begin
-         write_pointer <= write_pointer + 2'd1;
-       end
+   // Out of reset
+   // Every register in front of the walk table's write enable, address and
+   // data pins clears on a clock edge, so a reset never ends a write part way
+@@ -137,7 +152,7 @@
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       write_pointer <= '0;
+-    end else if (close_valid) begin
++    end else if (close_keep) begin
+       write_pointer <= write_pointer + 2'd1;
+     end
+   end
+@@ -150,7 +165,7 @@
        if (read_request) begin
          read_pointer <= read_pointer + 2'd1;
        end
@@ -226,11 +230,10 @@
      end
    end
  
-@@ -184,6 +199,16 @@
- 
+@@ -270,6 +285,16 @@
    no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
      !(read_request & queue_empty));
-+
+ 
 +  // Floor drops
 +  drop_keeps_write_pointer: assert property (@(posedge clk) disable iff (!rst_n)
 +    !$past(floor_drop) | (write_pointer == $past(write_pointer)));
@@ -240,6 +243,7 @@
 +
 +  zero_floor_keeps: assert property (@(posedge clk) disable iff (!rst_n)
 +    !(floor_drop & (energy_floor == 12'd0)));
-   /* verilator lint_on SYNCASYNCNET */
- 
- endmodule
++
+   // The buffer is empty again long before the next table packet can arrive
+   buffer_free: assert property (@(posedge clk) disable iff (!core_rst_n)
+     !(table_write & (table_select == 2'd2) & write_pending));
