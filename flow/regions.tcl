@@ -157,6 +157,31 @@ proc unit_segments {box_list} {
   return [lsort -integer -index 0 [lsort -integer -index 1 $segments]]
 }
 
+# Places of a strip's registers at a spread ratio, or none where they do not fit
+proc strip_places {unit_cells segments ratio} {
+  set places {}
+  set index 0
+  set position 0.0
+  lassign [lindex $segments 0] y left right row
+  foreach inst $unit_cells {
+    set width [[$inst getMaster] getWidth]
+    set site_width [[$row getSite] getWidth]
+    set x [expr {$left + int(round($position / $site_width)) * $site_width}]
+    while {$x + $width > $right} {
+      incr index
+      if {$index >= [llength $segments]} {
+        return {}
+      }
+      set position 0.0
+      lassign [lindex $segments $index] y left right row
+      set x $left
+    }
+    lappend places [list $x $y $row]
+    set position [expr {$x - $left + $width * $ratio}]
+  }
+  return $places
+}
+
 # Spread over the segments
 # Each cell takes its width times the ratio of row length to cell width, so the
 # registers cover the strip evenly and leave room between them for their gates.
@@ -190,33 +215,24 @@ foreach label [lsort -unique [dict keys $boxes]] {
     set cell_width [expr {$cell_width + [[$inst getMaster] getWidth]}]
     set cell_area [expr {$cell_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
   }
-  # A few percent are kept back for the unused end of each row.
+  # A few percent are kept back for the unused end of each row. Where the ends of the
+  # rows take more than that, the spread is narrowed by 2% until every register fits.
   set ratio [expr {0.97 * $row_length / $cell_width}]
-  if {$ratio < 1.5} {
-    utl::error FLW 933 "The strip of $label holds its registers at a spread of only $ratio."
+  while {true} {
+    if {$ratio < 1.5} {
+      utl::error FLW 933 "The strip of $label holds its registers at a spread of only $ratio."
+    }
+    set places [strip_places $unit_cells $segments $ratio]
+    if {[llength $places]} break
+    set ratio [expr {0.98 * $ratio}]
   }
 
-  set index 0
-  set position 0.0
-  lassign [lindex $segments 0] y left right row
-  foreach inst $unit_cells {
-    set width [[$inst getMaster] getWidth]
-    set site_width [[$row getSite] getWidth]
-    set x [expr {$left + int(round($position / $site_width)) * $site_width}]
-    while {$x + $width > $right} {
-      incr index
-      if {$index >= [llength $segments]} {
-        utl::error FLW 934 "The strip of $label has no room left for [$inst getName]."
-      }
-      set position 0.0
-      lassign [lindex $segments $index] y left right row
-      set x $left
-    }
+  foreach inst $unit_cells place $places {
+    lassign $place x y row
     $inst setOrient [$row getOrient]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     incr moved
-    set position [expr {$x - $left + $width * $ratio}]
   }
   set strip_area [expr {double($row_length) * [[[lindex $segments 0 3] getSite] getHeight]}]
   puts [format "Strip %-8s %4d registers, %8.0f um2 in %8.0f um2 of rows, spread %.2f" $label \
