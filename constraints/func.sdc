@@ -79,8 +79,8 @@ set_false_path -hold -to [get_ports error_irq]
 
 # Link crossings
 foreach link {0 1 2 3 4 5 6 7} {
-  # Gray write pointer, status flags and words held in the link FIFO, into core_clk
-  # through two-flop synchronizers: bounded to one core period.
+  # Gray write pointer, status flags, event toggles and words held in the link FIFO,
+  # into core_clk through two-flop synchronizers: bounded to one core period.
   set_max_delay 7.5 -ignore_clock_latency -from [get_clocks link_clk$link] \
     -to [get_clocks core_clk]
   # The link clocks are asynchronous to core_clk, so this crossing has no hold relation.
@@ -100,8 +100,8 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_clocks downlink_clk] \
   -to [get_clocks core_clk]
 # The downlink clock is asynchronous to core_clk, so this crossing has no hold relation.
 set_false_path -hold -from [get_clocks downlink_clk] -to [get_clocks core_clk]
-# The downlink soft reset level, into the downlink reset synchronizer: bounded to one
-# core period.
+# The downlink soft reset level and the decoder's taken toggle, into the downlink reset
+# synchronizer and a two-flop synchronizer: bounded to one core period.
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] \
   -to [get_clocks downlink_clk]
 # No hold relation in this direction either.

@@ -98,8 +98,18 @@ reason = "link status levels, read by the core through synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core.g_link[*].u_link_rx.lost_toggle", "u_core.g_link[*].u_link_rx.overflow_toggle"]
+reason = "link event toggles, which change at most once a 40-bit word, into two-flop synchronizers of the core"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_core.u_downlink_rx.packet_toggle"]
 reason = "packet handshake toggle from the downlink domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_cmd_decoder.toggle_taken"]
+reason = "packet handshake toggle from the core back to the downlink receiver"
 
 [[crossing]]
 scheme = "qualified"
@@ -109,7 +119,7 @@ reason = "link FIFO words, read only when the synchronized write pointer shows t
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_downlink_rx.packet_data", "u_core.u_downlink_rx.packet_length_ok"]
-reason = "held packet and its length flag, taken by the core only after the synchronized toggle changes"
+reason = "held packet and its length flag, which the receiver keeps until the synchronized taken toggle shows that the core has captured them, taken by the core only after the synchronized packet toggle changes"
 
 # Faults of the project's own tests
 [[fault]]
