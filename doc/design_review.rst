@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second reading of the plan added
-cases R13 to R15, the placed and routed trials added R16 and R17, and the
-testbench added R25. The
+cases R13 to R15, the placed and routed trials added R16 and R17, the
+testbench added R25, and a reading of the RTL's resets, crossings and
+interrupts added R27 to R31. The
 plan of the energy floor revision was reviewed the same way against the
 requirements, the specification and the change, which added R18 to R24, and
 its trial insertion on a routed base added R26. Each
@@ -100,15 +101,40 @@ R23      Floor unknown at a scan capture. The compare's output is     minor     
 R24      The plan's verification named no four-state reset check,     minor     The four-state reset check, the hand-off views and the       ``make signoff`` on the ECO level
          hand-off views or board-side I/O timing for the ECO                    board-side I/O timing are built for the ECO database too.
          database.
-R25      Local time held, 480 records waiting, ``DRAIN_DELAY``        serious   None yet. The specification and the interface document       ``make -f flow/tests.mk walk-write-loss``
-         lowered, then six walk writes back to back. Clusters close             state the fault and the host's rule. A fix (the write        (fails on the current design); bench run
-         in every cycle, each granted write leaves the walk queue               taking the port ahead of the queue with the drain held, or   ``config`` with five writes
-         one fuller, the fourth waits 193 cycles, and packets 5 and             a decoder that counts a packet it cannot take) needs new
-         6 are lost uncounted. The plan said the queue never fills.             RTL and a new layout.
+R25      Local time held, 480 records waiting, ``DRAIN_DELAY``        serious   A walk write is acknowledged into a one-word buffer whose    bench run ``config``, six walk writes at the
+         lowered, then six walk writes back to back. Clusters close             word later reads at its address use, the macro is written    full close rate
+         in every cycle, each granted write leaves the walk queue               when the queue has room, and the drain is held while the
+         one fuller, the fourth waits 193 cycles, and packets 5 and             queue stays full (specification, Walk correction).
+         6 are lost uncounted. The plan said the queue never fills.
 R26      The plan put the compare in the reserved region. The         minor     The compare stands beside those registers, and only the      ECO insert step's path report on the changed
          registers it reads and drives, the walk queue's pointer and            floor register, whose path to it holds no logic, stays in    ends (runs/eco-reroute.rst)
          count and the clusterer's close outputs, lie about 650 um              the region (specification, Placement and clock).
          south of the region on the routed base, so its path ran
          there and back and missed setup by 0.46 ns on the global
          routes of the ECO trial on run c2a.
+R27      Local time standing, 1,024 lone hits in all 256 slots, then  serious   The decoder no longer waits on the walk queue (R25), and     bench run ``config``, walk writes after a
+         ``TIME_INCREMENT`` 0xFFFFFF and six walk writes and two                the downlink receiver keeps a packet until the decoder's     large increment
+         reads back to back. The decoder waits on the first walk                taken toggle returns (specification, Downlink and decoder).
+         write, the packet crossing has no acknowledgment, and
+         packets are lost, acted on twice, or mixed from two packets
+         that pass the check byte.
+R28      Traffic on the links, ``SOFT_RESET`` 0x200, one hit whose    serious   The merge takes no word until the cycle after its reset      bench run ``resets``, pipeline reset sweep
+         word ends 0 to 40 cycles after the packet. The merge reads             ends, and the count events of the pipeline units are on the
+         the link FIFOs while it is held in reset, so 27 of 150 hits            core reset (specification, Clocks, resets and modes).
+         in a sweep are lost and counted nowhere. A count event
+         registered in the cycle before the reset is cleared with
+         the pipeline.
+R29      Alignment lost on a link, bit 7 cleared, alignment found     minor     Each loss and each overflow flips a toggle in the link       bench run ``link``, second alignment loss and
+         and lost again. Bits 7 and 8 are set on the rise of the                domain, and each change of a synchronized toggle sets the    second overflow
+         sticky ``LINK_STATUS`` flags, which stay set, so the second            bit.
+         event raises nothing.
+R30      ``rst_n`` falls in a table write. Asynchronous clears reach  serious   The registers in front of the write enable, address, data    ``make table-write-reset``
+         the address, select, mask and data registers and the write             and mask pins of the three tables clear on a clock edge
+         enable at different times, so a clock edge in between                  (specification, Clocks, resets and modes).
+         writes a partly cleared word at a partly cleared address,
+         or into the other calibration table.
+R31      The energy floor revision's frozen-placement exceptions      serious   The exceptions are a committed list of the old input cones   ``signoff`` frozen group on the ECO level
+         were written by the ECO run from its own database, so a                by register, and any other removal or move fails the frozen
+         base cell removed or moved by the ECO's timing repair was              group (specification, Energy floor revision).
+         excepted with a generic reason and nothing could fail.
 =======  ===========================================================  ========  ===========================================================  ==============================================

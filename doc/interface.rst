@@ -64,8 +64,9 @@ classified:
 * any other word: a hit, written to the link FIFO, or dropped with the
   sticky overflow flag set when the FIFO is full.
 
-Sixteen whole words in a row without a comma end the alignment. The link
-returns to search and sets its sticky alignment-loss flag. The crystal number
+Sixteen whole words in a row without a comma end the alignment. The sixteenth
+word is still classified. The link returns to search and sets its sticky
+alignment-loss flag. The crystal number
 of a hit is ``link * 64 + channel``.
 
 Downlink packets
@@ -90,36 +91,23 @@ Bits     Field    Meaning
 [31:0]   data     write data; time sync: the new local time in data[23:0]
 =======  =======  ================================================================
 
-A packet with another type, a wrong check byte, or table 3 is dropped and
-counted in ``BAD_PACKETS``. Fields that a type does not use are ignored but
+A packet with another type, a wrong check byte, or a table write to table 3 is
+dropped and counted in ``BAD_PACKETS``. Fields that a type does not use are ignored but
 still enter the check byte. The walk table is 16 bits wide and takes
 data[15:0] when bit 48 is set.
 
-Packets take effect in the order received. A register write, table write or
-time sync takes effect at most 12 core cycles after the last bit of its
-packet. A register read samples the register at most 12 core cycles after the
-last bit and queues an answer. Walk table writes during a released backlog
-are the one exception, described below.
-
-Walk table writes during a backlog
-----------------------------------
-
-A walk table write waits while the walk queue is full, and the queue stays
-full only while clusters close in every core cycle. That requires records
-to reach the clusterer at one a cycle, far above the link rate, which
-happens only when a ``DRAIN_DELAY`` write releases records that have waited
-behind a longer delay. In the testbench's case, 480 records released this
-way kept the queue full, and the fourth of several back-to-back walk writes
-waited 193 core cycles. The decoder takes no packet while a write waits, so
-a packet that ends in that time is lost and not counted in ``BAD_PACKETS``.
-Six back-to-back writes lose the fifth and sixth packets. This is a fault of
-the current design. Until it is fixed, a host should not send table writes
-while a backlog is being released, that is, for 1,024 core cycles (7.7 us)
-after it lowers ``DRAIN_DELAY``.
+Packets take effect once each, in the order received, whatever the cluster
+rate. The end of a packet is the ``downlink_clk`` rising edge that captures
+its last bit pair. A register write, table write or time sync takes effect at
+most 12 core cycles after the end of its packet. A register read samples the
+register at most 12 core cycles after the end of its packet and queues an
+answer. A walk table write is used by every cluster that reads the table after
+it has taken effect, and while clusters close in every cycle the walk stage
+delays them by up to about 20 core cycles to write the table.
 
 At most four answers wait for the uplink. A read that arrives while four are
-waiting is discarded and counted in ``READS_DROPPED``, so the decoder never
-waits for the uplink and a time sync is never held behind reads.
+waiting is discarded and counted in ``READS_DROPPED``, so the decoder never waits for the uplink and a time sync
+is never held behind reads.
 
 Uplink frames
 -------------
@@ -179,8 +167,15 @@ Reset
 ``rst_n`` clears every register of the chip except the table contents. It
 must be held low for at least 200 ns with every clock running. Its
 release is synchronized into each clock domain. After release the chip needs
-16 ``core_clk`` cycles before it accepts a packet start, and each link needs
-16 of its own clock cycles before it searches for commas.
+16 ``core_clk`` cycles before it accepts a packet start. A packet that is
+partly received when ``rst_n`` releases is dropped without being counted, and
+a packet must not start before those 16 cycles have passed. Each link ignores
+the bits it receives before the synchronized release of its reset and finds
+a comma whose first bit arrives 16 or more of its own clock cycles after
+``rst_n`` rises. After a link soft reset the same holds, counted from the end
+of that reset. Asserting ``rst_n`` during a table write either completes the
+write or leaves the table word unchanged, so a reset never writes a word that
+no packet carried.
 
 Three kinds of soft reset are started by writing ones to ``SOFT_RESET``. Each
 is held for 32 core cycles by a counter in the core clock domain and then
@@ -204,7 +199,12 @@ No port accepts a transfer while the logic behind it is in reset. Bits that
 arrive on a link in reset are ignored, a packet that is partly received when
 the downlink reset starts, or that starts while it lasts, is dropped without
 being counted, and ``uplink_valid`` falls at the next word boundary after the
-pipeline reset starts and stays low while it lasts.
+pipeline reset starts and stays low while it lasts. A hit that reaches a link
+FIFO while the pipeline is in reset waits there and is taken and counted when
+the reset ends. A hit or cluster that the pipeline held when its reset
+started is discarded, but every counter counts an event of the last core
+cycle before the reset, so a hit that the merge took then is in
+``LINK_HITS``.
 A soft reset ends at most 40 core cycles (300 ns) after the last bit of the
 packet that started it. A packet whose first bit arrives 400 ns after the last
 bit of the packet that reset the downlink is received. ``SOFT_RESET`` reads
@@ -256,13 +256,18 @@ whose enable bit is 0 still receives and aligns, but its hits are discarded
 at the merge and not counted.
 ``LINK_STATUS`` bits come from the link clock domains through synchronizers,
 so a flag is seen up to four core cycles after its cause. ``LOCAL_TIME``
-reads the value when the read is sampled.
+reads the value when the read is sampled. The framer reads a cluster for its
+frame at most four core cycles before the cluster's first word is sent, and
+``FIFO_LEVEL`` drops by one in that cycle.
 
 ``IRQ_STATUS`` bits: [0] late drop, [1] early drop, [2] overflow drop,
 [3] cluster dropped at the FIFO, [4] large sync step, [5] bad packet,
 [6] read dropped, [7] alignment lost on any link, [8] link FIFO overflow on
-any link. ``error_irq`` is high while ``IRQ_STATUS & IRQ_MASK`` is not zero,
-and is driven from a register.
+any link. Bits 7 and 8 are set by every alignment loss and every overflow,
+also while the link's sticky ``LINK_STATUS`` flag is already set, up to five
+core cycles after the cause and one cycle after the ``LINK_STATUS`` flag can
+first be read. A link soft reset sets neither. ``error_irq`` is high while
+``IRQ_STATUS & IRQ_MASK`` is not zero, and is driven from a register.
 
 The rows marked as the energy floor revision hold only for the revision, which
 the specification describes under Energy floor revision. In the revision a
@@ -313,11 +318,11 @@ time sync and the drain                see the specification: small steps move o
 answers and clusters on the uplink     answers go first at the next frame boundary; a frame is never cut
 pause and a frame                      the frame in progress ends whole; pause acts only between frames
 soft reset and a packet                see Reset
-``ENERGY_FLOOR`` write and a cluster   energy floor revision: a cluster is judged once, as it enters the walk stage; before the last bit of the write packet it meets the old floor, over 12 core cycles after it the new, in between either
+``ENERGY_FLOOR`` write and a cluster   energy floor revision: a cluster is judged once, as it enters the walk stage; before the end of the write packet it meets the old floor, over 12 core cycles after it the new, in between either
 floor drop and a read or a clear       energy floor revision: as for the other counters, a read returns ``FLOOR_DROPS`` before or after the count, the order is free, and ``COUNTER_CLEAR`` wins over a count in the same cycle
 =====================================  =============================================================================================================================================================================================
 
 For a table write, a hit whose word ends on its link before the packet's first
-bit and a cluster sent on the uplink before its last bit get the old word, and
-a hit, or a cluster with a hit, whose word ends more than 12 core cycles after
-the last bit gets the new one.
+bit and a cluster sent on the uplink before the packet's end get the old word,
+and a hit, or a cluster with a hit, whose word ends more than 12 core cycles
+after the packet's end gets the new one.

@@ -199,7 +199,9 @@ its last record is being released, so a slot of ``k`` records takes
 The sorter carries the released-through time ``RT`` beside its records.
 ``RT`` is ``256 * (S + 1)`` once the last record of slot ``S`` has left the
 sorter, or once empty slot ``S`` has passed it. Every hit with a time below
-``RT`` has then been released. Clusters close on ``RT``, so a cluster never
+``RT`` has then been released. ``RT`` reaches the clusterer one cycle after
+the last record of its slot, so a record of slot ``S`` always meets an ``RT``
+of at most ``256 * S``. Clusters close on ``RT``, so a cluster never
 closes while a later member is still in the drain pipeline, and every cluster
 closes once traffic stops, because empty slots keep being passed.
 
@@ -330,14 +332,24 @@ positive: no hit up to its deadline can still arrive. Closed clusters leave
 one per cycle, evictions first, then by lowest index. A closing cluster's
 window has passed, so it cannot match a later hit. A flush from a large sync
 step closes every open cluster. In one cycle a record joins or opens first
-and the close test follows, so a record inside a deadline still joins a
-cluster that the released-through time closes in the same cycle.
+and the close test follows.
 
-A closed cluster keeps its register until it leaves, which takes up to four
-cycles after the released-through time passes its deadline. A record that
-finds no free register takes the register of the cluster that opened first.
-If that cluster has already closed, or closes in that cycle, it leaves as a
-normal close and is not counted as evicted.
+A closed cluster keeps its register until it leaves. Closed clusters leave
+one a cycle, and a cycle in which a cluster is evicted carries the evicted
+one, so the last of ``k`` clusters that close together leaves at least ``k``
+cycles after they close. A record that finds no free register takes the
+register of the cluster that opened first. If that cluster has already
+closed, or closes in that cycle, it leaves as a normal close and is not
+counted as evicted.
+
+Because ``RT`` trails the last record of its slot by a cycle, a cluster whose
+deadline lies in the slot of the record that needs its register is still
+open then. With six registers, when the last record of a slot takes the
+register of the oldest cluster and that cluster's deadline lies in the same
+slot, the cluster is evicted and counted in ``CLUSTERS_EVICTED``. With the
+full window and lone hits at fine times 10, 20, 30 and 40, four hits in slot
+``s`` and three in slot ``s + 1`` count one eviction, and four and four count
+two.
 
 With a window of at most 256 units, records in time order and four records a
 slot, at most eight clusters are open at once, because a cluster closes once
@@ -353,18 +365,29 @@ Walk correction
 
 ``walk_corr`` takes closed clusters into a four-entry queue, reads ``u_walk``
 at the primary's energy bits [11:4], registers the word at the macro pins, and
-subtracts it, sign-extended, from the primary's time. A walk-table write
-takes one cycle of the port, and the queue absorbs it. Writes arrive at most
-once per packet time (640 ns), and in normal traffic the queue drains between
-them, because records reach the clusterer at the link rate. The queue does
-fill when clusters close in every cycle for more than three packet times.
-That happens only when a lowered ``DRAIN_DELAY`` releases a held backlog of
-records at one a cycle. A write then waits for a cycle without a close, and
-the decoder waits with it, so a packet that arrives meanwhile is lost. This
-is a known fault of the design, described under Walk table writes in the
-interface document. The energy floor
-revision compares each cluster with a floor at the queue's entry (see Energy
-floor revision).
+subtracts it, sign-extended, from the primary's time.
+
+A walk table write is acknowledged at once and taken into a one-word buffer,
+so the decoder never waits on the walk queue. From the next cycle on, a read
+at the buffered address uses the buffered word in place of the macro's. The
+match is registered beside the read and applied after the macro output
+register, so the write takes effect at once and the macro pins keep their
+direct register. The buffer writes the macro in the next cycle in which the
+queue has room, and the queue absorbs that cycle. The queue stays full only
+while clusters close in every cycle, which happens when a register setting
+such as a lowered ``DRAIN_DELAY`` or a large ``TIME_INCREMENT`` releases a
+backlog of records at one a cycle. While a write waits on a full queue the
+walk stage holds the reorder drain. The slots already read, the sorter and
+the clusterer's closed registers then empty within about 20 cycles, a cycle
+without a close frees an entry, and the word is written. Clusters are only
+delayed. Writes arrive at most once per packet time (33 downlink clocks, 88
+core cycles), so the buffer is always empty when the next one comes, which
+an assertion checks.
+
+The buffer is on the core reset, so a pipeline reset does not lose a write
+that was acknowledged, and the macro is written after the reset ends. The
+energy floor revision compares each cluster with a floor at the queue's entry
+(see Energy floor revision).
 
 Uplink
 ------
@@ -385,10 +408,14 @@ Downlink and decoder
 ``downlink_rx`` shifts in two bits per clock while ``downlink_valid`` is high.
 When valid falls it hands the packet and a length flag (exactly 32 clocks) to
 the core through a held 65-bit register and a toggle that is synchronized into
-the core domain. The next packet cannot end before the core has taken the
-previous one, because a packet takes 33 clocks and the crossing takes under
-six core cycles. The decoder checks length, type and check byte, and carries
-out the packet.
+the core domain. The decoder returns the toggle that it has taken through a
+synchronizer in the downlink domain, and the receiver loads its register only
+while the two toggles agree, so a packet is never overwritten before the core
+has taken it. The decoder is busy for at most four cycles a packet, and a
+packet takes 33 clocks (88 core cycles), so the register is always free when
+the next packet ends, and an assertion in the
+receiver checks it. The decoder checks length, type and check byte, and
+carries out the packet.
 
 Clocks, resets and modes
 ------------------------
@@ -409,6 +436,31 @@ reset at once. Each soft reset is a level held by a counter in ``regs`` for 32
 core cycles and combined with ``rst_n`` at the asynchronous input of its
 domain's synchronizer. ``cmd_decoder`` and ``regs`` lie outside the pipeline
 reset, so a soft reset can never lock out the packets that control it.
+
+No unit in the pipeline takes a transfer while it is in reset. The merge
+reads no link FIFO until the cycle after its reset ends, because the FIFOs'
+read sides are on the link resets and keep their words. A time sync waits in
+the decoder until the reorder buffer takes it, a table write waits until
+``calib`` or the walk buffer's macro write is out of reset, and the answer
+queue shows no room, so a read is dropped and counted. From the pins none of
+these can arise, since a soft reset ends at most 40 core cycles after the end
+of its packet and the next packet ends at least 88 core cycles after it, but
+the decoder's transfers stay safe where the timing of packets does not hold
+them apart. The count events of
+the pipeline units are registered on the core reset, so an event of the last
+cycle before a pipeline reset is still counted.
+
+The registers in front of the table macros' write enable, address, data and
+mask pins clear synchronously, on a ``core_clk`` edge: ``calib``'s write slot,
+the merge's hit fields, the decoder's held packet and table request, and the
+walk stage's bins, read pointer, count, out-of-reset flag and write buffer.
+Asynchronous clears reach registers through buffer trees at different times,
+so a clear that reached an address register before the write enable could
+write a partly cleared word. With these registers a write in progress when
+``rst_n`` falls completes with its own address and data or does not start.
+``make table-write-reset`` checks that no register with an asynchronous reset
+lies in the fan-in of those pins. The chip enable pins are not in the rule,
+since without a write enable they start only a read.
 
 In ``func`` mode ``test_mode`` and ``scan_en`` are 0. In ``shift`` mode
 ``test_mode`` is 1: clock multiplexers put every link and downlink register on
@@ -467,43 +519,48 @@ Unit boundaries
 
 Signals between units are named as below. Every unit except ``link_rx``,
 ``link_fifo`` (write side) and ``downlink_rx`` runs on ``core_clk``. Resets
-are active low and asynchronous in assertion. ``pipe_rst_n`` is the pipeline
-reset, ``core_rst_n`` the core reset without the pipeline soft reset.
+are active low and asynchronous in assertion, except at the registers in
+front of the table write pins. ``pipe_rst_n`` is the pipeline reset,
+``core_rst_n`` the core reset without the pipeline soft reset, and
+``count_rst_n`` the core reset at a pipeline unit's count events.
 
 =================  =============================================================================
 Unit               Ports
 =================  =============================================================================
 ``link_rx``        clk, clk_inv, rst_n, link_data; out word_valid, word[39:0], aligned,
-                   lost_sticky, invalid_sticky; in fifo_full, out overflow_sticky
+                   lost_sticky, invalid_sticky; in fifo_full, out overflow_sticky,
+                   lost_toggle, overflow_toggle (flip on each event)
 ``link_fifo``      wr_clk, wr_rst_n, wr_en, wr_data[39:0], wr_full; rd_clk, rd_rst_n, rd_en,
                    rd_data[39:0] (first word shown while not empty), rd_empty
-``hit_merge``      clk, rst_n (pipe), link_enable[7:0], fifo_empty[7:0], fifo_data[319:0],
+``hit_merge``      clk, rst_n (pipe), count_rst_n, link_enable[7:0], fifo_empty[7:0], fifo_data[319:0],
                    out fifo_read[7:0]; in hold; out hit_valid, hit_crystal[8:0], hit_time[23:0],
                    hit_energy[9:0], link_hit[7:0] (count pulses)
 ``calib``          clk, rst_n (pipe), cal_enable, hit_*; out cal_valid, cal_crystal[8:0],
                    cal_time[23:0], cal_energy[11:0]; out hold; table port
-``reorder``        clk, rst_n (pipe), time_increment[23:0], drain_delay[16:0], sync_valid,
-                   sync_time[23:0], cal_*; out rec_valid, rec_crystal[8:0], rec_time[23:0],
+``reorder``        clk, rst_n (pipe), count_rst_n, time_increment[23:0], drain_delay[16:0],
+                   sync_valid, sync_time[23:0], out sync_taken; in walk_hold, cal_*; out rec_valid, rec_crystal[8:0], rec_time[23:0],
                    rec_energy[11:0], released_time[23:0], flush, local_time[23:0],
                    drop_late, drop_early, drop_overflow, sync_step, drop_sync_valid,
                    drop_sync_count[10:0]
-``clusterer``      clk, rst_n (pipe), window[8:0], rec_*, released_time, flush; out close_valid,
+``clusterer``      clk, rst_n (pipe), count_rst_n, window[8:0], rec_*, released_time, flush; out close_valid,
                    close_crystal[8:0], close_energy[11:0], close_time[23:0],
                    close_multiplicity[2:0], close_primary_energy[11:0], evicted
-``walk_corr``      clk, rst_n (pipe), walk_enable, close_*; table port; out cluster_valid,
-                   cluster_data[47:0]
-``uplink_framer``  clk, rst_n (pipe), cluster_valid, cluster_data[47:0], answer_valid,
+``walk_corr``      clk, rst_n (pipe), core_rst_n, walk_enable, close_*; table port; out
+                   walk_hold, cluster_valid, cluster_data[47:0]
+``uplink_framer``  clk, rst_n (pipe), count_rst_n, cluster_valid, cluster_data[47:0], answer_valid,
                    answer_data[47:0], out answer_room; pause; word_strobe; out word_valid,
                    word_data[11:0], fifo_level[8:0], cluster_written, cluster_dropped
 ``uplink_tx``      clk, core_rst_n, pipe_rst_n, test_mode, scan_out[2:0], word_valid,
                    word_data[11:0]; out word_strobe, uplink_clk, uplink_data[11:0], uplink_valid
 ``downlink_rx``    clk, rst_n, downlink_data[1:0], downlink_valid; out packet_toggle,
-                   packet_data[63:0], packet_length_ok
+                   packet_data[63:0], packet_length_ok; in packet_taken (raw)
 ``cmd_decoder``    clk, rst_n (core), packet_toggle (raw), packet_data, packet_length_ok;
-                   register port; table port; out sync_valid, sync_time[23:0];
+                   out packet_taken; register port; table port; out sync_valid,
+                   sync_time[23:0], in sync_taken;
                    answer_valid, answer_data[47:0], in answer_room; bad_packet, read_dropped
 ``regs``           clk, rst_n (core), register port, configuration, counter events,
-                   link status, local_time, fifo_level; out soft reset levels, error_irq
+                   link status, link event toggles (raw), local_time, fifo_level; out soft
+                   reset levels, error_irq
 =================  =============================================================================
 
 The register port is ``reg_write``, ``reg_read``, ``reg_addr[7:0]``,
@@ -840,9 +897,10 @@ new        closed and waiting to leave the clusterer, still open, or not yet joi
 =========  ===========================================================================
 
 From the pins, a register write takes effect at most 12 core cycles after the
-last bit of its packet. A cluster that passes from the clusterer to the walk
-stage before that last bit meets the old floor, one that passes more than 12
-core cycles after it meets the new floor, and one that passes in between may
+end of its packet, the ``downlink_clk`` rising edge that captures its last bit
+pair. A cluster that passes from the clusterer to the walk stage before that
+edge meets the old floor, one that passes more than 12 core cycles after it
+meets the new floor, and one that passes in between may
 meet either. A later write never drops a kept cluster or restores a dropped
 one.
 
