@@ -15,8 +15,8 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 export TMPDIR ?= /tmp
 
 .PHONY: synth floorplan place cts global-route detail-route route finish clock-report timing early \
-  check-floorplan check-floorplan-fault reset-x scan-shift unit ci ci-function ci-flow eco-route eco-round \
-  signoff signoff-base signoff-eco clean-flow
+  check-floorplan check-floorplan-fault reset-x scan-shift unit table-write-reset ci ci-function ci-flow \
+  eco-route eco-round signoff signoff-base signoff-eco clean-flow
 
 include flow/gds.mk flow/handoff.mk
 -include eco/eco.mk
@@ -207,6 +207,11 @@ scan-shift:
 unit:
 	$(MAKE) -f flow/tests.mk unit
 
+# Asynchronous resets in the table macros' write cones, and the check on a planted fault
+table-write-reset:
+	$(MAKE) -f flow/tests.mk table-write-reset
+	$(MAKE) -f flow/tests.mk table-write-reset-fault
+
 # Continuous integration, from a clean checkout
 # The function checks and the placement run side by side, since placement leaves most
 # cores idle. Each keeps its own log, printed when it ends.
@@ -217,6 +222,7 @@ ci-function:
 	signoff run signoff/seb.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j $(THREADS)
 	$(MAKE) unit
 	$(MAKE) reset-x
+	$(MAKE) table-write-reset
 
 ci-flow:
 	$(MAKE) place RUN=ci THREADS=$(THREADS)

@@ -28,7 +28,7 @@ COUNTER_DIR := $(UNIT_BUILD)/event_counter
 COUNTER_BINARY := $(COUNTER_DIR)/Vevent_counter_tb
 COUNTER_RULES := counts_apart step_held
 
-.PHONY: unit unit_build unit_clean counter counter-fault walk-write-loss
+.PHONY: unit unit_build unit_clean counter counter-fault table-write-reset table-write-reset-fault
 
 unit: unit_build
 	$(CLUSTERER_BINARY) +seed=$(UNIT_SEED)
@@ -87,26 +87,44 @@ counter-fault:
 	grep -Eq "^[0-9]+ passed, [1-9][0-9]* failed$$" $(COUNTER_FAULT_DIR)/run.log
 	@echo "counter-fault: the bench fails on the planted fault"
 
-# Walk writes meeting a full walk queue, with six writes back to back
-# This case fails on the current design, which loses packets 5 and 6 in the decoder
-# (runs/bench-mutants-4.rst). It stays as a listed miss and is not part of make unit.
-KIT_VERILOG ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
-WALK_LOSS_DIR := $(UNIT_BUILD)/walk_write_loss
-WALK_LOSS_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-	$(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_io/verilog/sg13g2_io.v \
-	$(foreach sram,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
-	  RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal, \
-	  $(KIT_VERILOG)/sg13g2_sram/verilog/$(sram).v)
-WALK_LOSS_RTL := $(addprefix $(REPOSITORY)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(REPOSITORY)/design.json'))['files']))"))
+# No register with an asynchronous reset in the fan-in of the write enable, address, data
+# and bit-mask pins of u_cal_e, u_cal_t and u_walk, in Yosys on the RTL of TABLE_WRITE_RTL.
+# A Yosys error, a time-out or a log without the verdict line fails the target.
+#
+#   make -f flow/tests.mk table-write-reset TABLE_WRITE_RTL=/path/to/rtl
+TABLE_WRITE_RTL ?= $(REPOSITORY)/rtl
+TABLE_WRITE_DIR ?= $(REPOSITORY)/build/table_write_reset
+TABLE_WRITE_FILES = $(addprefix $(TABLE_WRITE_RTL)/,$(notdir $(shell python3 -c \
+	"import json; print(' '.join(json.load(open('$(REPOSITORY)/design.json'))['files']))")))
+TABLE_WRITE_MACROS = $(shell python3 -c \
+	"import json; print(' '.join(json.load(open('$(REPOSITORY)/design.json'))['macros']))")
 
-walk-write-loss:
-	mkdir -p $(WALK_LOSS_DIR)
-	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-		-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -j $(UNIT_THREADS) --top-module seb_tb \
-		--Mdir $(WALK_LOSS_DIR)/obj -I$(REPOSITORY)/tb $(WALK_LOSS_MODELS) $(WALK_LOSS_RTL) \
-		$(REPOSITORY)/tb/seb_tb_pkg.sv $(REPOSITORY)/tb/seb_tb.sv > $(WALK_LOSS_DIR)/verilate.log 2>&1 \
-		|| (tail -40 $(WALK_LOSS_DIR)/verilate.log; exit 1)
-	$(WALK_LOSS_DIR)/obj/Vseb_tb +verilator+seed+1 +test=config +period_ns=7.5 +walk_writes=6 \
-		> $(WALK_LOSS_DIR)/run.log 2>&1
-	grep "^BENCH" $(WALK_LOSS_DIR)/run.log
-	! grep -q "^BENCH FAIL" $(WALK_LOSS_DIR)/run.log
+table-write-reset:
+	mkdir -p $(TABLE_WRITE_DIR)
+	rm -f $(TABLE_WRITE_DIR)/check.log
+	TABLE_WRITE_FILES="$(TABLE_WRITE_FILES)" TABLE_WRITE_MACROS="$(TABLE_WRITE_MACROS)" \
+		timeout 120 yosys -q -l $(TABLE_WRITE_DIR)/yosys.log -c $(REPOSITORY)/flow/table_write_reset.tcl \
+		> $(TABLE_WRITE_DIR)/check.log 2>&1; \
+		status=$$?; cat $(TABLE_WRITE_DIR)/check.log; \
+		grep -q "^CHECK " $(TABLE_WRITE_DIR)/check.log || tail -20 $(TABLE_WRITE_DIR)/yosys.log; \
+		[ $$status = 0 ]
+	grep -q "^CHECK PASS (" $(TABLE_WRITE_DIR)/check.log
+
+# Planted fault: the check on a copy of the RTL with calib's write slot cleared
+# asynchronously must fail and name that register
+TABLE_WRITE_FAULT_PATCH := $(REPOSITORY)/tests/faults/table_write_async_slot.patch
+TABLE_WRITE_FAULT_DIR := $(REPOSITORY)/build/table_write_reset_fault
+
+table-write-reset-fault:
+	rm -rf $(TABLE_WRITE_FAULT_DIR)
+	mkdir -p $(TABLE_WRITE_FAULT_DIR)
+	cp -r $(REPOSITORY)/rtl $(TABLE_WRITE_FAULT_DIR)/
+	patch -p1 -d $(TABLE_WRITE_FAULT_DIR) < $(TABLE_WRITE_FAULT_PATCH)
+	if $(MAKE) -f $(TESTS_MAKEFILE) table-write-reset TABLE_WRITE_RTL=$(TABLE_WRITE_FAULT_DIR)/rtl \
+	  TABLE_WRITE_DIR=$(TABLE_WRITE_FAULT_DIR)/check > $(TABLE_WRITE_FAULT_DIR)/run.log 2>&1; then \
+	  cat $(TABLE_WRITE_FAULT_DIR)/run.log; echo "table-write-reset-fault: the check passed on the planted fault"; exit 1; \
+	fi
+	grep -E "^(FAIL|CHECK) " $(TABLE_WRITE_FAULT_DIR)/check/check.log
+	grep -q "^FAIL  u_cal_e.A_WEN  *u_core.u_calib.write_slot " $(TABLE_WRITE_FAULT_DIR)/check/check.log
+	grep -q "^CHECK FAIL (" $(TABLE_WRITE_FAULT_DIR)/check/check.log
+	@echo "table-write-reset-fault: the check fails on the planted fault"

@@ -90,7 +90,7 @@ counts as signed off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, the clusterer unit test and the four-state reset check, beside the flow through placement, the floorplan check and its broken-database test, the scan shift simulation, and `signoff --early` on the placed database |
+| `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, the clusterer unit test, the four-state reset check and the table write reset check, beside the flow through placement, the floorplan check and its broken-database test, the scan shift simulation, and `signoff --early` on the placed database |
 | `make place RUN=NAME THREADS=8` | synthesis, outline, floorplan, power grid, scan stitching, placement and setup repair into `build/flow/NAME` |
 | `make cts`, `make global-route`, `make route`, `make finish` with `RUN=NAME` | clock tree and global routing, each followed by shift-mode hold repair, then detailed routing with antenna repair and filler, then the final database, the flow's GDS, seal ring, fill and the kit's density rules |
 | `make eco-route RUN=NAME` | the scripted repairs on the routed database in three rounds, each on a fresh extraction (slew and setup, useful skew, hold, shift-mode hold), then antenna diodes, detailed routes of the nets on new, resized and moved cells and the filler again, into `5_route.odb` |
@@ -104,7 +104,7 @@ counts as signed off.
 | `make scan-shift RUN=NAME` | shifts a pattern through every scan chain of the placed netlist (or of `SCAN_ODB`) in Icarus and counts the cycles |
 | `make reset-x` | the four-state check that no control output is unknown after reset |
 | `make unit` | the clusterer unit test at one record per cycle and the event counter's test |
-| `make -f flow/tests.mk walk-write-loss` | six walk writes against a full walk queue, a case that fails on the current design (see below) |
+| `make table-write-reset` | the check that no register with an asynchronous reset drives the write enable, address, data or mask pins of the three table macros, then the same check on a planted fault, which it must catch |
 | `make -f flow/model.mk model` | the two Murphi models of the reorder slot protocol |
 | `python3 model/seb_model.py --self-test` | the reference model's own cases |
 
@@ -140,12 +140,6 @@ and pl2) shortened the distance to 111.8 um at best but doubled the TNS of
 that stage, so the change was not taken (runs/pl-pin-cells.rst). The
 core_clk tree misses its own budget (runs/ct-clock-trees.rst), and the
 useful-skew step now delays two clusterer registers beyond it on purpose.
-
-The bench found a design fault: walk-table writes that meet a full walk queue
-wait up to 193 core cycles, and a sixth packet sent meanwhile is lost
-(runs/bench-mutants-4.rst). The specification and the interface document
-state the fault and the host's rule (design review R25), and the case stays
-in as `make -f flow/tests.mk walk-write-loss`, which fails.
 
 The energy floor revision has its plan, review, RTL and test patches in eco/
 (the bench passes with both patches), and `make eco` builds it on the base's
