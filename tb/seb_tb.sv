@@ -64,7 +64,7 @@ module seb_tb;
   int errors = 0;
 
   // Watchdog
-  realtime watchdog_ns = 400000.0;
+  realtime watchdog_ns = 800000.0;
 
   // Bench view of the configuration and tables
   bit calibration_enable = 0;
@@ -202,6 +202,9 @@ module seb_tb;
   event packet_sent;
   int received_mark = 0;
   realtime first_bit_time = 0;
+  bit record_packet_times = 0;
+  realtime packet_first_bits [$];
+  realtime packet_last_bits [$];
 
   // Directed cases
   typedef struct {
@@ -791,6 +794,28 @@ module seb_tb;
       wait (downlink_done >= ticket);
     endtask
 
+    // Packets queued at once, each after one low clock behind the one before
+    static task automatic send_burst(logic [63:0] packets [$], output realtime first_bits [$], output realtime last_bits [$]);
+      int ticket;
+      packet_first_bits.delete();
+      packet_last_bits.delete();
+      record_packet_times = 1;
+      foreach (packets[n]) begin
+        downlink_request_t request;
+        request.packet = packets[n];
+        request.clocks = 32;
+        request.start_at = 0.0;
+        request.requested = $realtime;
+        downlink_queue.push_back(request);
+        downlink_requests++;
+      end
+      ticket = downlink_requests;
+      wait (downlink_done >= ticket);
+      record_packet_times = 0;
+      first_bits = packet_first_bits;
+      last_bits = packet_last_bits;
+    endtask
+
     static task automatic core_cycles(int count);
       repeat (count) @(posedge core_clk);
     endtask
@@ -930,6 +955,13 @@ module seb_tb;
     static function automatic int sent_on_link(int link, int from_phase);
       int count = 0;
       foreach (hits[n]) if (hits[n].link == link && hits[n].sent && hits[n].phase >= from_phase) count++;
+      return count;
+    endfunction
+
+    // Hits of a link whose word had ended, from a phase on
+    static function automatic int ended_on_link(int link, int from_phase);
+      int count = 0;
+      foreach (hits[n]) if (hits[n].link == link && hits[n].end_time > 0 && hits[n].phase >= from_phase) count++;
       return count;
     endfunction
 
@@ -1086,6 +1118,49 @@ module seb_tb;
     units_per_ns = (real'(increment) / 65536.0) / core_period;
     steps::time_sync(sync_value);
     steps::check_local_time("after the first time sync");
+  endtask
+
+  // Core clock period from the next rising edge on, and the bench's time rate with it
+  task automatic set_core_period(real period);
+    @(posedge core_clk);
+    sync_base = steps::local_at($realtime);
+    sync_time = $realtime;
+    core_period = period;
+    units_per_ns = (real'(increment) / 65536.0) / core_period;
+  endtask
+
+  // Word length of every link, from two word starts in a row
+  task automatic measure_word_lengths(output realtime lengths [8]);
+    realtime first [8];
+    realtime seen [8];
+    int starts [8];
+    int done = 0;
+    for (int i = 0; i < 8; i++) begin
+      seen[i] = link_word_start[i];
+      starts[i] = 0;
+    end
+    while (done < 8) begin
+      #1.0;
+      for (int i = 0; i < 8; i++) begin
+        if (starts[i] == 2 || link_word_start[i] == seen[i]) continue;
+        seen[i] = link_word_start[i];
+        if (starts[i] == 0) first[i] = seen[i];
+        else begin
+          lengths[i] = seen[i] - first[i];
+          done++;
+        end
+        starts[i]++;
+      end
+    end
+  endtask
+
+  // End of a pipeline reset started by a packet that ended at a time, after
+  // which frames count from 0
+  task automatic pipeline_reset_over(realtime packet_end);
+    steps::wait_until(packet_end + 45.0 * core_period);
+    expected_sequence = 0;
+    in_frame = 0;
+    gap_seen = 1;
   endtask
 
   task automatic test_clusters();
@@ -1695,6 +1770,7 @@ module seb_tb;
     steps::check_reg(REG_DROP_LATE, 0, "DROP_LATE after the table writes");
     steps::check_reg(REG_DROP_EARLY, 0, "DROP_EARLY after the table writes");
     steps::check_reg(REG_DROP_OVERFLOW, 0, "DROP_OVERFLOW after the table writes");
+    walk_writes_behind_full_queue();
   endtask
 
   // Table writes while every link streams hits of the crystal being written
@@ -1855,20 +1931,17 @@ module seb_tb;
   // Walk writes while clusters close in every cycle
   // With the local time held, four hits in each of 120 slots wait in the reorder
   // buffer. A lower drain delay then releases them one a cycle, each its own
-  // cluster with a zero window, and five walk writes follow back to back. Each
-  // write that the queue in front of the walk table takes in a cycle with a close
-  // leaves it one cluster fuller, so the fourth finds it full and must wait for
-  // room. The output FIFO overflows meanwhile, which costs clusters but not the
-  // order of those sent. Clusters leave with walk words in write order, and a hit
-  // sent after the writes gets the last word.
+  // cluster with a zero window, and six walk writes follow back to back while the
+  // walk queue is full. The output FIFO overflows meanwhile, which costs clusters
+  // but not the order of those sent. Clusters leave with walk words in write
+  // order, and a hit sent after the writes gets the last word.
   task automatic walk_writes_at_full_close_rate();
     localparam int Bin = 40;
     localparam int Channel = 27;
     localparam int Slots = 120;
     localparam int Ahead = 60;
-    // Six writes lose packets 5 and 6 in the decoder (runs/bench-mutants-4.rst), so
-    // the bench sends five and make walk-write-loss sends six as a listed miss.
-    int write_count = 5;
+    // Six writes, or the count given by +walk_writes
+    int write_count = 6;
     int energy = 16 * Bin + 5;
     logic [23:0] running_increment = increment;
     logic [31:0] held;
@@ -1974,6 +2047,177 @@ module seb_tb;
     want = '{steps::cluster_at(5, 5, energy, 1)};
     steps::run_case("hit after walk writes that met a full queue gets the last walk word", list, want);
     steps::wait_clusters(5000.0, "walk writes");
+    steps::reg_write(REG_CONTROL, 32'h0FF);
+  endtask
+
+  // Walk writes and reads behind a backlog that a legal TIME_INCREMENT releases
+  // With the local time held, four lone hits wait in each of the 256 slots of the
+  // reorder buffer. TIME_INCREMENT = 0xFFFFFF then makes about a slot due in every
+  // cycle, so records reach the clusterer at one a cycle and the walk queue stays
+  // full, while six walk writes to six bins and two reads follow the write with
+  // one downlink clock between packets. Each packet acts once and in order: both
+  // reads are answered with their own tags, no packet is counted as bad and no
+  // read as dropped, every hit leaves in a cluster or is counted at the full
+  // output FIFO, the burst's bin changes walk word once in uplink order, and hits
+  // sent afterwards get all six new words.
+  task automatic walk_writes_behind_full_queue();
+    localparam int Channel = 45;
+    localparam int FirstBin = 50;
+    localparam int Slots = 256;
+    int energy = 16 * FirstBin + 9;
+    logic [15:0] old_words [6];
+    logic [15:0] new_words [6];
+    logic [23:0] running_increment = increment;
+    logic [23:0] held;
+    logic [15:0] first_slot;
+    logic [31:0] data;
+    logic [31:0] earlier [int];
+    int addresses [$] = '{REG_BAD_PACKETS, REG_READS_DROPPED, REG_CLUSTERS_DROPPED, REG_CLUSTERS_OUT, REG_DROP_LATE, REG_DROP_EARLY, REG_DROP_OVERFLOW, REG_DROP_SYNC};
+    int burst [$];
+    int hit_at [longint];
+    bit seen [int];
+    logic [63:0] packets [$];
+    realtime firsts [$];
+    realtime lasts [$];
+    table_packet_t writes [$];
+    int tag_increment;
+    int tag_id;
+    int skipped = reads_skipped;
+    int mark;
+    int last_version = 0;
+    int received = 0;
+    case_hit_t list [$];
+    case_cluster_t want [$];
+
+    // Old words of six bins, walk enabled, counters before
+    phase++;
+    steps::reg_write(REG_CONTROL, 32'h2FF);
+    for (int b = 0; b < 6; b++) begin
+      old_words[b] = 16'(-40 - 20 * b);
+      new_words[b] = 16'(90 + 30 * b);
+      steps::table_write(TABLE_WALK, FirstBin + b, 1, {16'h0, old_words[b]});
+    end
+    foreach (addresses[n]) steps::reg_read(addresses[n], earlier[addresses[n]]);
+
+    // Local time held after a sync, so the drain stands at the sync's target
+    steps::reg_write(REG_TIME_INCREMENT, 32'h0);
+    held = 24'(steps::local_at($realtime) + 24'h400000);
+    steps::send_packet(steps::make_packet(PKT_SYNC, 0, 0, 0, 0, {8'h00, held}));
+    steps::core_cycles(16);
+    steps::check_reg(REG_LOCAL_TIME, {8'h00, held}, "LOCAL_TIME held by a zero increment");
+    first_slot = 16'((held - 24'd57000) >> 8);
+
+    // Four lone hits in each of the 256 slots from the drain point on
+    lenient = 1;
+    unmatched.delete();
+    mark = received_log.size();
+    for (int s = 0; s < Slots; s++) begin
+      for (int m = 0; m < 4; m++) begin
+        int link = (4 * s + m) % 8;
+        logic [15:0] slot = first_slot + 16'(s);
+        logic [23:0] when = {slot, 8'(16 + 60 * m)};
+        int index = steps::raw_hit(link * 64 + Channel, longint'(when), energy);
+        steps::queue_hit(index, $realtime);
+        burst.push_back(index);
+        hit_at[(longint'(link * 64 + Channel) << 24) + longint'(when)] = index;
+      end
+    end
+    foreach (burst[n]) begin
+      while (hits[burst[n]].end_time == 0) steps::core_cycles(64);
+    end
+    steps::wait_until($realtime + 1000.0);
+    if (received_log.size() != mark) steps::fail("walk writes behind a full queue: clusters left a buffer whose drain stands");
+
+    // TIME_INCREMENT, six walk writes and two reads, one low clock apart
+    tag_increment = next_tag;
+    next_tag = (next_tag % 255) + 1;
+    tag_id = next_tag;
+    next_tag = (next_tag % 255) + 1;
+    answer_data.delete(tag_increment);
+    answer_data.delete(tag_id);
+    reads_pending.push_back('{tag_increment, REG_TIME_INCREMENT});
+    reads_pending.push_back('{tag_id, REG_ID});
+    packets.push_back(steps::make_packet(PKT_WRITE, 0, 0, 0, REG_TIME_INCREMENT, 32'h00FFFFFF));
+    for (int b = 0; b < 6; b++) packets.push_back(steps::make_packet(PKT_TABLE, 0, TABLE_WALK, 1, FirstBin + b, {16'h0, new_words[b]}));
+    packets.push_back(steps::make_packet(PKT_READ, tag_increment, 0, 0, REG_TIME_INCREMENT, 32'h0));
+    packets.push_back(steps::make_packet(PKT_READ, tag_id, 0, 0, REG_ID, 32'h0));
+    steps::send_burst(packets, firsts, lasts);
+    for (int n = 1; n < packets.size(); n++) begin
+      if (firsts[n] - lasts[n - 1] > 2.5 * downlink_period) steps::fail("bench error: burst packets more than one low clock apart");
+    end
+    steps::note_write(REG_TIME_INCREMENT, 32'h00FFFFFF);
+    for (int b = 0; b < 6; b++) walk_table[FirstBin + b] = new_words[b];
+    writes.push_back('{TABLE_WALK, 0, firsts[1], lasts[1]});
+
+    // Both reads answered once, with their own tags and values
+    steps::wait_answer(tag_increment, data);
+    if (data !== 32'h00FFFFFF) steps::fail($sformatf("walk writes behind a full queue: TIME_INCREMENT read 0x%08h after the burst", data));
+    steps::wait_answer(tag_id, data);
+    if (data !== 32'h5EB00001) steps::fail($sformatf("walk writes behind a full queue: ID read 0x%08h after the burst", data));
+    if (reads_skipped != skipped) steps::fail($sformatf("walk writes behind a full queue: %0d reads skipped", reads_skipped - skipped));
+
+    // Release and output FIFO drain
+    begin
+      int last = received_log.size();
+      int quiet = 0;
+      while (quiet < 2) begin
+        steps::wait_until($realtime + 2000.0);
+        if (received_log.size() == last) quiet++;
+        else quiet = 0;
+        last = received_log.size();
+      end
+    end
+
+    // Clusters of the burst, the first bin's word changing once in uplink order
+    for (int n = mark; n < received_log.size(); n++) begin
+      logic [47:0] word = received_log[n];
+      longint crystal = longint'(word[47:39]);
+      int version = -1;
+      int index = -1;
+      for (int v = 0; v < 2; v++) begin
+        logic [23:0] raw = word[26:3] + ((v == 0) ? 24'(signed'(old_words[0])) : 24'(signed'(new_words[0])));
+        longint key = (crystal << 24) + longint'(raw);
+        if (hit_at.exists(key)) begin
+          version = v;
+          index = hit_at[key];
+        end
+      end
+      if (version < 0 || word[38:27] != 12'(energy) || word[2:0] != 3'd1) begin
+        steps::fail($sformatf("walk writes behind a full queue: cluster not from the burst or with no written walk word, %s", steps::describe(word)));
+        continue;
+      end
+      if (seen.exists(index)) steps::fail($sformatf("walk writes behind a full queue: two clusters of one hit, %s", steps::describe(word)));
+      seen[index] = 1;
+      if (version < last_version) steps::fail("walk writes behind a full queue: old walk word after the new one");
+      if (version > steps::writes_before(writes, TABLE_WALK, 0, BEFORE_LAST_BIT, received_time[n])) steps::fail("walk writes behind a full queue: new walk word before its packet ended");
+      if (version > last_version) last_version = version;
+      received++;
+    end
+
+    // Every hit in a cluster or counted at the full output FIFO, no packet lost
+    steps::check_reg(REG_CLUSTERS_DROPPED, earlier[REG_CLUSTERS_DROPPED] + Slots * 4 - received, "CLUSTERS_DROPPED after the walk writes behind a full queue");
+    steps::check_reg(REG_CLUSTERS_OUT, earlier[REG_CLUSTERS_OUT] + received, "CLUSTERS_OUT after the walk writes behind a full queue");
+    steps::check_reg(REG_BAD_PACKETS, earlier[REG_BAD_PACKETS], "BAD_PACKETS after the walk writes behind a full queue");
+    steps::check_reg(REG_READS_DROPPED, earlier[REG_READS_DROPPED], "READS_DROPPED after the walk writes behind a full queue");
+    steps::check_reg(REG_DROP_LATE, earlier[REG_DROP_LATE], "DROP_LATE after the walk writes behind a full queue");
+    steps::check_reg(REG_DROP_EARLY, earlier[REG_DROP_EARLY], "DROP_EARLY after the walk writes behind a full queue");
+    steps::check_reg(REG_DROP_OVERFLOW, earlier[REG_DROP_OVERFLOW], "DROP_OVERFLOW after the walk writes behind a full queue");
+    steps::check_reg(REG_DROP_SYNC, earlier[REG_DROP_SYNC], "DROP_SYNC after the walk writes behind a full queue");
+    unmatched.delete();
+    lenient = 0;
+    steps::note($sformatf("walk writes behind a full queue: %0d of %0d clusters sent, new word of bin %0d seen: %0d", received, Slots * 4, FirstBin, last_version));
+
+    // Time running again, then a hit in each of the six bins
+    steps::reg_write(REG_TIME_INCREMENT, {8'h00, running_increment});
+    steps::time_sync(24'(steps::random_range(24'h100000, 24'hA00000)));
+    list.delete();
+    want.delete();
+    for (int b = 0; b < 6; b++) begin
+      list.push_back(steps::hit_at(1 + 8 * (b / 4), 1 + 8 * (b % 4), 20 + 300 * b, 16 * (FirstBin + b) + 3));
+      want.push_back(steps::cluster_at(1 + 8 * (b / 4), 1 + 8 * (b % 4), 16 * (FirstBin + b) + 3, 1));
+    end
+    steps::run_case("hits after the burst get the six walk words written behind the full queue", list, want);
+    steps::wait_clusters(5000.0, "walk writes behind a full queue");
     steps::reg_write(REG_CONTROL, 32'h0FF);
   endtask
 
@@ -2338,6 +2582,107 @@ module seb_tb;
     end
     steps::check_reg(REG_DROP_OVERFLOW, 0, "DROP_OVERFLOW after the edges");
     steps::check_reg(REG_CLUSTERS_DROPPED, 0, "CLUSTERS_DROPPED after the edges");
+    link_interrupts_again();
+  endtask
+
+  // IRQ_STATUS bits 7 and 8 on a later event of a link whose sticky flag is set
+  // Each alignment loss sets bit 7 at most five core cycles after the link clock
+  // edge that ends the sixteenth word without a comma, and error_irq follows a
+  // cycle later. That edge is taken as the one a link cycle after the edge that
+  // samples the last bit, when the receiver holds the whole word (its latency in
+  // the specification's data flow table). A link FIFO overflow cannot occur at
+  // the interface's clocks, since the merge reads each FIFO at least every eight
+  // core cycles, so core_clk runs at 1 us while the link, disabled, sends hit
+  // words. A link soft reset, which clears both sticky flags, sets neither bit.
+  task automatic link_interrupts_again();
+    localparam int Link = 5;
+    logic [31:0] aligned = 32'h1 << Link;
+    logic [31:0] lost = 32'h100 << Link;
+    logic [31:0] overflow = 32'h10000 << Link;
+    logic [31:0] taken;
+    realtime word_length [8];
+    real nominal = core_period;
+    case_hit_t list [$];
+    case_cluster_t want [$];
+
+    measure_word_lengths(word_length);
+    steps::reg_read(REG_LINK_HITS + Link, taken);
+    steps::reg_write(REG_IRQ_STATUS, 32'h1FF);
+    steps::reg_write(REG_IRQ_MASK, 32'h80);
+    steps::check_reg(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS before the alignment losses", 32'h180);
+    if (error_irq !== 1'b0) steps::fail("error_irq high before the alignment losses");
+
+    // Two alignment losses with only the interrupt bit cleared between them
+    for (int loss = 0; loss < 2; loss++) begin
+      int behind;
+      realtime ended;
+      realtime rise = 0.0;
+      auto_comma[Link] = 0;
+      for (int n = 0; n < 16; n++) steps::queue_word(Link, {6'(n), 24'(1000 * n), 10'd1023}, $realtime);
+      behind = steps::raw_hit(Link * 64 + 12, steps::local_at($realtime + 7000.0) - 5000, 400);
+      steps::queue_hit(behind, $realtime);
+      while (hits[behind].end_time == 0 || $realtime < hits[behind].end_time + 100.0) begin
+        @(posedge core_clk);
+        #0.1;
+        if (error_irq === 1'b1 && rise == 0.0) rise = $realtime;
+      end
+      auto_comma[Link] = 1;
+      ended = hits[behind].end_time - word_length[Link] + word_length[Link] / 20.0;
+      if (rise == 0.0) steps::fail($sformatf("error_irq stayed low after alignment loss %0d of link %0d with bit 7 unmasked", loss, Link));
+      else steps::note($sformatf("alignment loss %0d: error_irq rose %0.1f ns after the link cycle that ended the sixteenth word", loss, rise - ended));
+      if (rise > 0.0 && (rise < ended || rise > ended + 6.0 * core_period + 0.2)) steps::fail($sformatf("error_irq rose %0.1f ns after the link cycle that ended alignment %0d, at most %0.1f allowed", rise - ended, loss, 6.0 * core_period));
+      steps::wait_until($realtime + 1500.0);
+      steps::check_reg(REG_LINK_STATUS, aligned | lost, $sformatf("LINK_STATUS after alignment loss %0d and realignment", loss), aligned | lost | overflow);
+      steps::check_reg(REG_IRQ_STATUS, 32'h80, $sformatf("IRQ_STATUS after alignment loss %0d of link %0d", loss, Link), 32'h180);
+      steps::check_reg(REG_LINK_HITS + Link, taken, $sformatf("LINK_HITS[%0d] with the hit behind alignment loss %0d", Link, loss));
+      steps::reg_write(REG_IRQ_STATUS, 32'h80);
+      if (error_irq !== 1'b0) steps::fail($sformatf("error_irq high after bit 7 was cleared, loss %0d", loss));
+      steps::check_reg(REG_IRQ_STATUS, 32'h0, $sformatf("IRQ_STATUS after clearing bit 7, loss %0d", loss), 32'h180);
+
+      // Realigned on commas, a hit is taken
+      list = '{steps::hit_at(10, 12, 100, 350 + loss)};
+      want = '{steps::cluster_at(10, 12, 350 + loss, 1)};
+      steps::run_case($sformatf("hit on link %0d realigned after alignment loss %0d", Link, loss), list, want);
+      steps::wait_clusters(5000.0, "hit after an alignment loss");
+      taken++;
+      steps::check_reg(REG_LINK_HITS + Link, taken, $sformatf("LINK_HITS[%0d] after realignment %0d", Link, loss));
+    end
+
+    // Two FIFO overflows of the disabled link with only the interrupt bit cleared between them
+    steps::reg_write(REG_IRQ_MASK, 32'h100);
+    steps::reg_write(REG_CONTROL, 32'hFF & ~(32'h1 << Link));
+    for (int round = 0; round < 2; round++) begin
+      set_core_period(1000.0);
+      for (int n = 0; n < 24; n++) steps::queue_word(Link, {6'(n), 24'(5000 * n), 10'd200}, $realtime);
+      while (link_queue[Link].size() > 0) #100.0;
+      steps::wait_until($realtime + 2.0 * word_length[Link]);
+      set_core_period(nominal);
+      steps::core_cycles(20);
+      if (error_irq !== 1'b1) steps::fail($sformatf("error_irq low after link FIFO overflow %0d of link %0d with bit 8 unmasked", round, Link));
+      steps::check_reg(REG_LINK_STATUS, aligned | lost | overflow, $sformatf("LINK_STATUS after link FIFO overflow %0d", round), aligned | lost | overflow);
+      steps::check_reg(REG_IRQ_STATUS, 32'h100, $sformatf("IRQ_STATUS after link FIFO overflow %0d of link %0d", round, Link), 32'h180);
+      steps::reg_write(REG_IRQ_STATUS, 32'h100);
+      if (error_irq !== 1'b0) steps::fail($sformatf("error_irq high after bit 8 was cleared, overflow %0d", round));
+      steps::check_reg(REG_IRQ_STATUS, 32'h0, $sformatf("IRQ_STATUS after clearing bit 8, overflow %0d", round), 32'h180);
+    end
+    steps::reg_write(REG_CONTROL, 32'hFF);
+
+    // Link soft reset with both sticky flags set
+    steps::reg_write(REG_IRQ_MASK, 32'h180);
+    if (error_irq !== 1'b0) steps::fail("error_irq high before the link soft reset");
+    steps::send_packet(steps::make_packet(PKT_WRITE, 0, 0, 0, REG_SOFT_RESET, 32'h1 << Link));
+    repeat (200) begin
+      @(posedge core_clk);
+      #0.1;
+      if (error_irq !== 1'b0) begin
+        steps::fail($sformatf("error_irq rose during the soft reset of link %0d", Link));
+        break;
+      end
+    end
+    steps::check_reg(REG_LINK_STATUS, 32'hFF, $sformatf("LINK_STATUS after the soft reset of link %0d", Link));
+    steps::check_reg(REG_IRQ_STATUS, 32'h0, $sformatf("IRQ_STATUS after the soft reset of link %0d", Link), 32'h180);
+    if (error_irq !== 1'b0) steps::fail($sformatf("error_irq high after the soft reset of link %0d", Link));
+    steps::reg_write(REG_IRQ_MASK, 32'h0);
   endtask
 
   // Every table written, random window, full-rate traffic with reads
@@ -2714,13 +3059,284 @@ module seb_tb;
       if (data !== 32'h5EB00001) steps::fail($sformatf("ID 0x%08h after shift mode", data));
     end
     steps::check_reg(REG_CONTROL, 32'hFF, "CONTROL after shift mode and rst_n");
+
+    // Hits and transfers that meet a pipeline reset
+    pipeline_reset_sweep();
+    transfers_into_pipeline_reset();
+  endtask
+
+  // Pipeline soft resets against a hit whose word ends 0 to 40 core cycles
+  // after the last bit of the SOFT_RESET packet, one reset for each offset,
+  // with lone hits at the workload rate on the other links. A word that reaches
+  // a link FIFO while the merge is in reset waits there, so a probe whose word
+  // ends 12 core cycles or more after the last bit, when the reset has surely
+  // started, must leave in a cluster. An earlier probe may be taken before the
+  // reset and discarded by it. LINK_HITS counts every hit once either way.
+  // Each reset restarts the local time from 0. A probe time of about 100 units
+  // leaves on the uplink about 3.4 us after the packet, and the next packet ends
+  // at least 4 us after it.
+  task automatic pipeline_reset_sweep();
+    localparam int Rounds = 41;
+    localparam int FirstPhase = 100;
+    localparam real RoundGap = 4000.0;
+    logic [31:0] base_hits [8];
+    logic [31:0] read_hits [8];
+    int read_ended [8];
+    logic [31:0] data;
+    realtime word_length [8];
+    realtime grid;
+    realtime clock;
+    realtime previous_end;
+    int probe [Rounds];
+    real offset [Rounds];
+    logic [47:0] probe_word [Rounds];
+    bit is_probe [int];
+    logic [47:0] words [$];
+    int before_reset = 0;
+    int planned = 0;
+    int traffic_out;
+
+    steps::reset_bench_config();
+    start_chip(24'(steps::random_range(24'h100000, 24'hA00000)));
+    phase = FirstPhase;
+    lenient = 1;
+    unmatched.delete();
+    for (int i = 0; i < 8; i++) begin
+      steps::reg_read(REG_LINK_HITS + i, base_hits[i]);
+      read_hits[i] = base_hits[i];
+      read_ended[i] = 0;
+    end
+    measure_word_lengths(word_length);
+
+    // Downlink clock edges
+    @(posedge downlink_clk);
+    grid = $realtime;
+    @(posedge downlink_clk);
+    clock = $realtime - grid;
+    grid = $realtime;
+    previous_end = $realtime - RoundGap + 3000.0;
+
+    for (int r = 0; r < Rounds; r++) begin
+      int link = -1;
+      realtime probe_end = 0;
+      realtime first_bit = 0;
+      realtime packet_end;
+      real best = 1.0e9;
+      traffic_t t;
+
+      // Conflict maps hold the hits that can still meet this round's
+      phase = FirstPhase + r;
+      slot_hits.delete();
+      time_used.delete();
+      foreach (hits[n]) begin
+        if (hits[n].phase != phase - 1 || phase - 1 < FirstPhase) continue;
+        slot_hits[hits[n].time_cal >>> 8].push_back(n);
+        time_used[hits[n].time_cal] = 1;
+      end
+
+      // Link word and downlink edge whose gap is closest to r core cycles
+      for (int i = 0; i < 8; i++) begin
+        realtime current_end;
+        current_end = link_word_start[i] - link_delay + word_length[i];
+        for (int n = 1; n < 40; n++) begin
+          realtime ends = current_end + n * word_length[i];
+          realtime last = ends - r * core_period;
+          int m;
+          real error;
+          if (last < previous_end + RoundGap) continue;
+          if (last > previous_end + RoundGap + 1200.0) break;
+          m = $rtoi((last - 31.0 * clock - grid) / clock + 0.5);
+          error = ends - (grid + (m + 31) * clock) - r * core_period;
+          if (error < 0.0) error = -error;
+          if (error < best) begin
+            best = error;
+            link = i;
+            probe_end = ends;
+            first_bit = grid + m * clock;
+          end
+        end
+      end
+      if (link < 0) begin
+        steps::fail($sformatf("bench error: no link word for pipeline reset round %0d", r));
+        break;
+      end
+
+      // Probe, then traffic on the other links up to 600 ns after the packet
+      probe[r] = steps::new_hit(link * 64 + steps::random_range(0, 63), 100 + r, steps::random_range(100, 1000), next_group++);
+      is_probe[probe[r]] = 1;
+      t = steps::default_traffic($realtime + 100.0, 1 + $rtoi((first_bit + 31.0 * clock + 600.0 - $realtime) / 625.0));
+      t.links = 8'hFF & ~(8'h1 << link);
+      t.max_group = 1;
+      t.age_min = 3000;
+      t.age_max = 20000;
+      planned += steps::plan_traffic(t);
+      steps::queue_hit(probe[r], probe_end - word_length[link] - 1.0);
+
+      // SOFT_RESET packet at its planned edge
+      frame_cut_allowed = 1;
+      steps::send_packet(steps::make_packet(PKT_WRITE, 0, 0, 0, REG_SOFT_RESET, 32'h200), 32, first_bit);
+      packet_end = last_bit_time;
+      if (packet_end - first_bit - 31.0 * clock > 0.01 || packet_end - first_bit - 31.0 * clock < -0.01) steps::fail($sformatf("bench error: SOFT_RESET packet of round %0d off its planned edge", r));
+      sync_base = 0;
+      sync_time = packet_end + 36.0 * core_period;
+      steps::wait_until(packet_end + 14.0 * core_period);
+      check_valid_low = 1;
+      steps::wait_until(packet_end + 33.0 * core_period);
+      check_valid_low = 0;
+      steps::wait_until(packet_end + 41.0 * core_period);
+      expected_sequence = 0;
+      in_frame = 0;
+      gap_seen = 1;
+      frame_cut_allowed = 0;
+
+      // Probe offset, and the probe counted once
+      while (hits[probe[r]].end_time == 0) steps::core_cycles(1);
+      offset[r] = (hits[probe[r]].end_time - packet_end) / core_period;
+      if (offset[r] < r - 1.0 || offset[r] > r + 1.0) steps::fail($sformatf("bench error: probe word of round %0d ends %0.2f core cycles after the packet", r, offset[r]));
+      probe_word[r] = {hits[probe[r]].crystal[8:0], hits[probe[r]].energy_cal[11:0], hits[probe[r]].time_cal[23:0], 3'd1};
+      steps::reg_read(REG_LINK_HITS + link, data);
+      if (data - read_hits[link] != steps::ended_on_link(link, FirstPhase) - read_ended[link]) begin
+        steps::fail($sformatf("pipeline reset sweep: LINK_HITS[%0d] counted %0d hits since its last read, %0d were sent, the last one a hit whose word ended %0.1f core cycles after the SOFT_RESET packet", link, data - read_hits[link], steps::ended_on_link(link, FirstPhase) - read_ended[link], offset[r]));
+      end
+      read_hits[link] = data;
+      read_ended[link] = steps::ended_on_link(link, FirstPhase);
+      previous_end = packet_end;
+    end
+
+    // Traffic hits of the last round below slot 256 drain up to 6.5 us after its packet
+    steps::wait_until(previous_end + 7500.0);
+    steps::core_cycles(200);
+
+    // Each probe in a cluster, unless taken before the reset had surely started
+    for (int r = 0; r < Rounds; r++) begin
+      int found = -1;
+      foreach (unmatched[m]) if (unmatched[m] == probe_word[r] && found < 0) found = m;
+      if (found >= 0) begin
+        unmatched.delete(found);
+      end else if (offset[r] >= 12.0) begin
+        steps::fail($sformatf("pipeline reset sweep: the hit whose word ended %0.1f core cycles after the SOFT_RESET packet came out in no cluster", offset[r]));
+      end else begin
+        before_reset++;
+      end
+    end
+
+    // Traffic clusters, each one hit sent and none twice
+    foreach (hits[n]) begin
+      if (hits[n].phase < FirstPhase || !hits[n].sent || is_probe.exists(n)) continue;
+      words.push_back({hits[n].crystal[8:0], hits[n].energy_cal[11:0], hits[n].time_cal[23:0], 3'd1});
+    end
+    lenient = 0;
+    traffic_out = steps::check_subset(words, "pipeline reset sweep traffic", 0);
+    for (int i = 0; i < 8; i++) begin
+      steps::check_reg(REG_LINK_HITS + i, base_hits[i] + steps::ended_on_link(i, FirstPhase), $sformatf("LINK_HITS[%0d] after the pipeline reset sweep", i));
+    end
+    steps::note($sformatf("pipeline reset sweep: %0d probes at %0.1f to %0.1f core cycles, %0d taken before the reset, %0d traffic hits, %0d of their clusters out", Rounds, offset[0], offset[Rounds - 1], before_reset, planned, traffic_out));
+  endtask
+
+  // Transfers due while the pipeline is in reset
+  // At the interface's clocks a packet behind the SOFT_RESET packet ends at
+  // least 33 downlink clocks (660 ns) after it, when the pipeline reset of at
+  // most 40 core cycles (300 ns) is over. For these steps core_clk runs at 40 ns,
+  // so the reset surely lasts from 480 to 1,320 ns after the last bit, and a
+  // packet that follows after one low clock is due inside it.
+  task automatic transfers_into_pipeline_reset();
+    localparam real Slow = 40.0;
+    localparam int Bin = 30;
+    int crystal = crystal_at(6, 10);
+    real nominal = core_period;
+    logic [15:0] old_energy = {8'd64, 8'd0};
+    logic [15:0] new_energy = {8'd80, 8'd7};
+    logic [15:0] skew = 16'd25;
+    logic [15:0] new_walk = 16'h0123;
+    logic [23:0] value = 24'h400000;
+    logic [31:0] steps_before;
+    logic [31:0] dropped_before;
+    logic [31:0] bad_before;
+    logic [31:0] data;
+    logic [63:0] packets [$];
+    realtime firsts [$];
+    realtime lasts [$];
+    realtime reset_packet;
+    int tag;
+    case_hit_t list [$];
+    case_cluster_t want [$];
+
+    // Old words, and counters before
+    steps::table_write(TABLE_CAL_E, crystal / 2, 3, {old_energy, old_energy});
+    steps::table_write(TABLE_CAL_T, crystal / 2, 3, {skew, skew});
+    steps::table_write(TABLE_WALK, Bin, 1, 32'h0);
+    steps::reg_read(REG_SYNC_STEPS, steps_before);
+    steps::reg_read(REG_READS_DROPPED, dropped_before);
+    steps::reg_read(REG_BAD_PACKETS, bad_before);
+    set_core_period(Slow);
+
+    // Time sync, in effect after the reset
+    packets = '{steps::make_packet(PKT_WRITE, 0, 0, 0, REG_SOFT_RESET, 32'h200), steps::make_packet(PKT_SYNC, 0, 0, 0, 0, {8'h00, value})};
+    steps::send_burst(packets, firsts, lasts);
+    reset_packet = lasts[0];
+    pipeline_reset_over(reset_packet);
+    begin
+      realtime read_end;
+      longint low;
+      longint high;
+      steps::post_read(REG_LOCAL_TIME, tag);
+      read_end = last_bit_time;
+      steps::wait_answer(tag, data);
+
+      // The sync acts at most 44 cycles after the reset packet and the read samples
+      // at most 12 cycles after its own, counted here with a cycle to spare
+      low = longint'(value) + longint'($floor(real'(increment) * ((read_end - reset_packet) / core_period - 45.0) / 65536.0));
+      high = longint'(value) + longint'($ceil(real'(increment) * ((read_end - reset_packet) / core_period + 13.0 - 32.0) / 65536.0));
+      if (longint'(data) < low || longint'(data) > high) begin
+        steps::fail($sformatf("time sync due in the pipeline reset: LOCAL_TIME 0x%06h, expected 0x%06h to 0x%06h", data, low, high));
+      end
+      steps::note($sformatf("time sync due in the pipeline reset: LOCAL_TIME 0x%06h, expected 0x%06h to 0x%06h", data, low, high));
+    end
+    steps::check_reg(REG_SYNC_STEPS, steps_before + 1, "SYNC_STEPS after a time sync due in the pipeline reset");
+
+    // Register read, dropped and counted; an answer would come with a tag the bench does not expect
+    tag = next_tag;
+    next_tag = (next_tag % 255) + 1;
+    answer_data.delete(tag);
+    packets = '{steps::make_packet(PKT_WRITE, 0, 0, 0, REG_SOFT_RESET, 32'h200), steps::make_packet(PKT_READ, tag, 0, 0, REG_ID, 32'h0)};
+    steps::send_burst(packets, firsts, lasts);
+    pipeline_reset_over(lasts[0]);
+    steps::core_cycles(40);
+    steps::check_reg(REG_READS_DROPPED, dropped_before + 1, "READS_DROPPED after a read due in the pipeline reset");
+
+    // Calibration and walk table writes, carried out after the reset
+    packets = '{steps::make_packet(PKT_WRITE, 0, 0, 0, REG_SOFT_RESET, 32'h200), steps::make_packet(PKT_TABLE, 0, TABLE_CAL_E, 3, crystal / 2, {new_energy, new_energy})};
+    steps::send_burst(packets, firsts, lasts);
+    pipeline_reset_over(lasts[0]);
+    cal_e_table[crystal & ~1] = new_energy;
+    cal_e_table[crystal | 1] = new_energy;
+    packets = '{steps::make_packet(PKT_WRITE, 0, 0, 0, REG_SOFT_RESET, 32'h200), steps::make_packet(PKT_TABLE, 0, TABLE_WALK, 1, Bin, {16'h0, new_walk})};
+    steps::send_burst(packets, firsts, lasts);
+    pipeline_reset_over(lasts[0]);
+    walk_table[Bin] = new_walk;
+    steps::check_reg(REG_BAD_PACKETS, bad_before, "BAD_PACKETS after packets due in pipeline resets");
+
+    // Nominal clock, then a hit that reads both words
+    set_core_period(nominal);
+    steps::time_sync(24'(steps::random_range(24'h100000, 24'hA00000)));
+    steps::reg_write(REG_CONTROL, 32'h3FF);
+    list = '{steps::hit_at(6, 10, 100, 380)};
+    want = '{steps::cluster_at(6, 10, calibrate_energy(380, new_energy), 1)};
+    if ((calibrate_energy(380, new_energy) >> 4) != Bin) steps::fail("bench error: the probe of the table writes misses its walk bin");
+    steps::run_case("hit with calibration and walk words written while the pipeline was in reset", list, want);
+    steps::wait_clusters(5000.0, "table writes due in pipeline resets");
+    steps::reg_write(REG_CONTROL, 32'hFF);
   endtask
 
   // Downlink driver, one packet at a time in request order
+  // A request queued before the last bit of the packet in front of it follows
+  // after one low clock, the others after two.
   initial begin
     downlink_request_t request;
+    bit follow = 0;
     forever begin
-      @(posedge downlink_clk);
+      if (!follow) @(posedge downlink_clk);
+      follow = 0;
       if (downlink_queue.size() > 0 && downlink_queue[0].requested < $realtime) begin
         request = downlink_queue.pop_front();
         while ($realtime + downlink_period < request.start_at - 0.01) @(posedge downlink_clk);
@@ -2738,6 +3354,11 @@ module seb_tb;
         downlink_valid = 0;
         downlink_data = 2'b00;
         @(posedge downlink_clk);
+        if (record_packet_times) begin
+          packet_first_bits.push_back(first_bit_time);
+          packet_last_bits.push_back(last_bit_time);
+        end
+        follow = (downlink_queue.size() > 0 && downlink_queue[0].requested < last_bit_time && downlink_queue[0].start_at == 0.0);
         downlink_done++;
       end
     end
