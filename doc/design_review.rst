@@ -124,7 +124,7 @@ R28      Traffic on the links, ``SOFT_RESET`` 0x200, one hit whose    serious   
          in a sweep are lost and counted nowhere. A count event
          registered in the cycle before the reset is cleared with
          the pipeline.
-R29      Alignment lost on a link, bit 7 cleared, alignment found     minor     Each loss and each overflow flips a toggle in the link       bench run ``link``, second alignment loss and
+R29      Alignment lost on a link, bit 7 cleared, alignment found     minor     Each loss and each overflow flips a toggle in the link       bench run ``edges``, second alignment loss and
          and lost again. Bits 7 and 8 are set on the rise of the                domain, and each change of a synchronized toggle sets the    second overflow
          sticky ``LINK_STATUS`` flags, which stay set, so the second            bit.
          event raises nothing.

@@ -264,9 +264,9 @@ frame at most four core cycles before the cluster's first word is sent, and
 [3] cluster dropped at the FIFO, [4] large sync step, [5] bad packet,
 [6] read dropped, [7] alignment lost on any link, [8] link FIFO overflow on
 any link. Bits 7 and 8 are set by every alignment loss and every overflow,
-also while the link's sticky ``LINK_STATUS`` flag is already set, up to five
-core cycles after the cause and one cycle after the ``LINK_STATUS`` flag can
-first be read. A link soft reset sets neither. ``error_irq`` is high while
+also while the link's sticky ``LINK_STATUS`` flag is already set, one core
+cycle after the ``LINK_STATUS`` flag can first be read, which is up to five
+core cycles after the link clock edge that follows the word's last bit. A link soft reset sets neither. ``error_irq`` is high while
 ``IRQ_STATUS & IRQ_MASK`` is not zero, and is driven from a register.
 
 The rows marked as the energy floor revision hold only for the revision, which

@@ -767,16 +767,22 @@ reorder   late, early and fifth-in-slot drops with counters, hits at the early e
           cycles, syncs that keep the time just after reset and while the drain lags, an
           increment 100 ppm off, a large sync step in mid-traffic
 config    table writes during traffic, enables, register read-back, bad packets, reads beyond
-          four answers with pause held, counter clear
+          four answers with pause held, counter clear, six walk writes at the full close rate,
+          six walk writes and two reads one downlink clock apart behind a backlog that
+          ``TIME_INCREMENT`` 0xFFFFFF releases
 uplink    a pause of 26 us at full rate with the FIFO full and clusters dropped, answers
           first, short random pauses, frame integrity on every word
 link      invalid words, alignment loss and recovery at another bit offset, link enables
 edges     evictions with six registers against the model's count, hits at the late and early
           edges of the drain and in slot indices that are multiples of 16, exact conservation
-          of every hit, each link's soft reset alone, the lost-alignment interrupt after a clear
+          of every hit, each link's soft reset alone, the lost-alignment interrupt after a clear,
+          a second alignment loss and a second FIFO overflow on one link setting their bits
+          again, a link soft reset setting neither
 resets    each soft reset alone in mid-traffic with an access in the first allowed cycle,
           ``rst_n`` at 200 ns from random states and in each cycle of a transfer between
-          clocks, a short shift-mode episode
+          clocks, a short shift-mode episode, 41 pipeline resets with a hit 0 to 40 core
+          cycles after the reset packet and every hit counted once in ``LINK_HITS``, and a
+          time sync, a read and table writes sent into a pipeline reset
 ========  ======================================================================================
 
 Beside it stand the clusterer unit test at one record per cycle, the
