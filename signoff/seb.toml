@@ -141,6 +141,12 @@ command = "make reset-x"
 says = "control outputs unknown after reset"
 
 [[fault]]
+name = "table_write_async_slot"
+patch = "tests/faults/table_write_async_slot.patch"
+command = "make -f flow/tests.mk table-write-reset"
+says = "FAIL  u_cal_e.A_WEN    u_core.u_calib.write_slot"
+
+[[fault]]
 name = "scan_falling_after_rising"
 build = "FAULT_ODB=build/flow/$run/results/ihp-sg13g2/seb/base/3_place.odb openroad -no_init -exit tests/faults/scan_falling_after_rising.tcl"
 needs = ["build/flow/$run/results/ihp-sg13g2/seb/base/3_place.odb"]
