@@ -19,7 +19,7 @@ ECO_SOURCE ?= .
 ECO_PATCHES ?= eco/energy_floor_rtl.patch eco/energy_floor_tests.patch
 ECO_BASE_ODB = $(RESULTS)/5_route.odb
 
-.PHONY: eco eco-copy eco-synth eco-insert eco-reroute eco-fix eco-fix-route eco-finish
+.PHONY: eco eco-copy eco-synth eco-insert eco-reroute eco-fix eco-fix-route eco-finish eco-except
 
 eco:
 	$(MAKE) --no-print-directory eco-copy RUN=$(RUN) THREADS=$(THREADS)
@@ -52,7 +52,8 @@ eco-synth:
 # Changed registers, their cones, placement, clock leaves and repair on the base's
 # routed database, then three repair rounds and the last route on full global routes, each
 # in a session of its own (eco/route.tcl). The rounds read the base's extraction for the
-# nets that the ECO left as they were.
+# nets that the ECO left as they were. The insertion also writes the [frozen] exceptions
+# of the base run (see eco-except).
 ECO_SESSION = REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) ECO_PATHS=$(CURDIR)/$(ECO_REPORTS)/5_4_eco_paths_steps.rpt $(OPENROAD)
 # Around the reserved region the core_clk leaves hold few free sinks: within 150 um the
 # 48 new flip-flops found room for 17 and within 250 um for 34 (runs K1 and K3).
@@ -61,6 +62,7 @@ ECO_REGION_ENDS ?= u_core.u_walk_corr.*
 ECO_REGION_REGISTERS ?= u_core.u_regs.*
 ECO_REGISTERS ?= eco/energy_floor_registers.txt
 ECO_STEP_ODB = $(ECO_RESULTS)/5_4_eco
+ECO_EXCEPT = $(ECO_RESULTS)/5_4_eco_frozen_except.toml
 ECO_BASE_SPEF = $(ECO_WORK)/base_spef
 ECO_ROUTE = ECO_STEP=route ECO_CORNERS="slow fast" ECO_SDC=$(RESULTS)/5_route.sdc \
   ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_SPEF_DIR=$(CURDIR)/$(ECO_BASE_SPEF) ECO_PARASITICS=$(CURDIR)/$(ECO_WORK)/eco_parasitics \
@@ -78,9 +80,12 @@ eco-insert:
 	  ECO_REGION_ENDS="$(ECO_REGION_ENDS)" ECO_REGION_REGISTERS="$(ECO_REGION_REGISTERS)" \
 	  ECO_STATE=$(ECO_STEP_ODB)_placed_state.tcl \
 	  ECO_CELLS=$(ECO_RESULTS)/5_4_eco_insert_cells.txt ECO_OUT=$(ECO_STEP_ODB)_placed.odb \
+	  ECO_BASE_RUN=$(RUN) ECO_EXCEPT=$(ECO_EXCEPT) \
 	  $(ECO_SESSION) eco/insert.tcl > $(ECO_LOG_DIR)/5_4_eco_insert.log
 	grep -E "^(ECO|Old cone|Antenna diodes|Loads moved|Loads of|Partial|core_clk|New flip|No core_clk|Held|Repair cells|Listed|  (slow|fast|listed|changed, not|new, not|rebuilt|differs))" \
 	  $(ECO_LOG_DIR)/5_4_eco_insert.log
+	cmp -s $(ECO_EXCEPT) eco/frozen_except.toml \
+	  || echo "eco/frozen_except.toml is not this insertion's list; make eco-except RUN=$(RUN) copies it"
 	ECO_ROUND=1 ECO_IN=$(ECO_STEP_ODB)_placed.odb ECO_STATE=$(ECO_STEP_ODB)_placed_state.tcl \
 	  ECO_OUT=$(ECO_STEP_ODB)_round_1.odb ECO_STATE_OUT=$(ECO_STEP_ODB)_round_1_state.tcl \
 	  $(ECO_ROUTE) > $(ECO_LOG_DIR)/5_4_eco_round_1.log
@@ -107,7 +112,7 @@ eco-reroute:
 	  > $(ECO_LOG_DIR)/5_5_eco_route.log
 	grep -E "^\[INFO DRT-0199\]|Number of violations|violat|ANT-|^Found" $(ECO_LOG_DIR)/5_5_eco_route.log | tail -n 8
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=$(ECO_RESULTS)/5_route.odb ECO_CELLS=$(ECO_RESULTS)/5_4_eco_insert_cells.txt \
-	  ECO_LIST=$(ECO_RESULTS)/eco_cells.txt ECO_EXCEPT=$(ECO_RESULTS)/eco_except.toml $(OPENROAD) eco/cells.tcl > $(ECO_LOG_DIR)/5_6_eco_cells.log
+	  ECO_LIST=$(ECO_RESULTS)/eco_cells.txt $(OPENROAD) eco/cells.tcl > $(ECO_LOG_DIR)/5_6_eco_cells.log
 	tail -n 6 $(ECO_LOG_DIR)/5_6_eco_cells.log
 
 # Repair on the extraction of the ECO's detailed routes, then the routes of what it
@@ -150,8 +155,17 @@ eco-fix-route:
 	  ECO_OUT=$(ECO_RESULTS)/5_route.odb $(ECO_SESSION) flow/eco/reroute.tcl > $(ECO_FIX_LOG)_route.log
 	grep -E "^\[INFO DRT-0199\]|Number of violations|violat|ANT-|^Found|^ECO cells" $(ECO_FIX_LOG)_route.log | tail -n 8
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=$(ECO_RESULTS)/5_route.odb ECO_CELLS=$(ECO_RESULTS)/5_4_eco_insert_cells.txt \
-	  ECO_LIST=$(ECO_RESULTS)/eco_cells.txt ECO_EXCEPT=$(ECO_RESULTS)/eco_except.toml $(OPENROAD) eco/cells.tcl > $(ECO_LOG_DIR)/5_6_eco_cells.log
+	  ECO_LIST=$(ECO_RESULTS)/eco_cells.txt $(OPENROAD) eco/cells.tcl > $(ECO_LOG_DIR)/5_6_eco_cells.log
 	tail -n 6 $(ECO_LOG_DIR)/5_6_eco_cells.log
+
+# The [frozen] exceptions of the base run, committed
+# The insertion writes the removed cells of the old cones for its run, and only this
+# target, asked for by name, copies them into eco/frozen_except.toml, which the ECO
+# level's sign-off configuration includes. A normal ECO run never rewrites that file.
+eco-except:
+	test -s $(ECO_EXCEPT)
+	cp $(ECO_EXCEPT) eco/frozen_except.toml
+	echo "$$(grep -c '^  "' eco/frozen_except.toml) cells in eco/frozen_except.toml"
 
 # Final stage, GDS, seal ring and fill of the ECO run, by the base's targets
 eco-finish:

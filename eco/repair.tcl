@@ -173,6 +173,57 @@ proc restore_misfits {masters created_names} {
   return $misfits
 }
 
+# Cells that the ECO did not add, locked for the repair
+# The resizer's buffer removal, and its rebuffering, which takes a net's buffers out
+# before it buffers the net again, leave fixed cells alone (canRemoveBuffer), and
+# sizing reaches them all the same. On run ci's placed database with 372 buffers put
+# on its worst paths, buffer removal took 81 cells where they were placed and none
+# where they were locked, and a repair of the default moves resized the same 342 cells
+# and added the same 518 buffers either way. So only the ECO's own cells can go. The
+# database refuses to move a locked cell (ODB-0359), so where a resize on the routes
+# would push a base cell off a macro or out of its row (legalCellPos), that repair
+# step stops instead, as it always could in eco/fix.tcl, whose base cells come locked
+# from the last route.
+proc lock_for_repair {created_names} {
+  set places [dict create]
+  set ::repair_locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $created_names $name] && ![dict exists $::base_resized $name]} continue
+    dict set places $name [list {*}[$inst getLocation] [$inst getOrient]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend ::repair_locked $name
+    }
+  }
+  return $places
+}
+
+proc unlock_after_repair {} {
+  foreach name $::repair_locked {
+    [$::block findInst $name] setPlacementStatus PLACED
+  }
+  set ::repair_locked {}
+}
+
+# Every cell that the ECO did not add stays, in its place (Energy floor revision)
+proc check_kept {places title} {
+  set missing {}
+  set moved {}
+  dict for {name place} $places {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend missing $name
+    } elseif {[list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+      lappend moved $name
+    }
+  }
+  if {[llength $missing] || [llength $moved]} {
+    utl::error FLW 976 "$title removed [llength $missing] and moved [llength $moved] cells that the ECO did not\
+      add: [lrange [concat $missing $moved] 0 19]"
+  }
+}
+
 # Legalization with every base cell locked, and the new cells in held
 proc lock_base {{held {}}} {
   set ::locked {}
@@ -408,6 +459,8 @@ proc repair_eco {margin slew args} {
     }
   }
   puts "Held for repair: [llength $held_insts] cells"
+  set places [lock_for_repair $created_names]
+  puts "Locked for repair: [llength $::repair_locked] of the [dict size $places] cells that the ECO did not add"
 
   # Setup repair sees the ends that the ECO's nets reach, hold repair only the ECO's.
   # With every other end set false for setup too, run K1's repair grew a chain of 44
@@ -550,6 +603,7 @@ proc repair_eco {margin slew args} {
     }
 
     set chains [remove_chains $masters]
+    check_kept $places "Repair pass $pass"
     set misfits [restore_misfits $masters $created_names]
     if {![llength $misfits] && !$chains} {
       break
@@ -571,6 +625,7 @@ proc repair_eco {margin slew args} {
   foreach inst $held_insts {
     $inst setDoNotTouch 0
   }
+  unlock_after_repair
 
   set repair_cells 0
   set resized 0

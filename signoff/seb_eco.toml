@@ -1,8 +1,9 @@
 # Falakro-SEB chip with the energy floor revision, made as an ECO on the base's routed
 # database (Energy floor revision)
 
-# The [frozen] table's exceptions come from the ECO run itself (see Base layout kept).
-include = ["signoff/seb_eco.limits.toml", "build/flow/$run_eco/results/ihp-sg13g2/seb/base/eco_except.toml"]
+# The [frozen] table's exceptions are the committed list of the base run (see Base
+# layout kept).
+include = ["signoff/seb_eco.limits.toml", "eco/frozen_except.toml"]
 design = "build/flow/$run_eco/design.json"
 
 # Base run folder under build/flow, its ECO run, and the ECO's last database
@@ -125,12 +126,19 @@ from = ["u_core.u_downlink_rx.packet_data", "u_core.u_downlink_rx.packet_length_
 reason = "held packet and its length flag, which the receiver keeps until the synchronized taken toggle shows that the core has captured them, taken by the core only after the synchronized packet toggle changes"
 
 # Base layout kept
-# The ECO starts from the base's routed database. Its added cells are no placement
-# change. The removed and moved cells are listed, each with its reason, in the
-# eco_except.toml that eco/cells.tcl writes for the ECO run from its routed database
-# against the base's, and which the include above adds to this table: the cells of the
-# 37 registers' old input cones and the base buffers that the ECO's timing repair
-# removed. The cells_moved goal below holds the moves at none.
+# The ECO starts from the base's routed database, and every existing cell keeps its
+# place and orientation (Energy floor revision). Its added cells are no placement
+# change, and a base cell that its timing repair resizes keeps its place, or goes back
+# to its old size where the new one does not fit. The only removals are the cells of the
+# changed registers' old input cones, which eco/frozen_except.toml lists by register,
+# each with its reason. That file is committed: the insertion step (eco/insert.tcl)
+# writes the list from the base's routed database, and make eco-except RUN=NAME copies
+# it, so it names the base run it belongs to. The include above adds it to this table,
+# and any other cell that the ECO removes or moves fails the placement item. The timing
+# repair locks the base cells, so that it removes and moves none, and stops where one
+# has gone or moved. Antenna diodes stand in the list as comments, since the placement
+# item left them out of its comparison on run c8_eco. The cells_moved goal below holds
+# the moves at none.
 [frozen]
 start = "build/flow/$run/results/ihp-sg13g2/seb/base/5_route.odb"
 keep = ["outline", "pins", "pin_order", "placement"]
