@@ -11,6 +11,31 @@ set offset [expr {24 * $dbu}]
 
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set inserted 0
+
+# Macro boxes with their halo
+# Global placement leaves some cells over a macro, which legalization then moves to
+# the nearest free row, often beside the macro. On run c12 the timing-driven
+# placement's buffer on u_fifo_lo's A_DIN[1] stood over the macro 35 um from the pin
+# and ended 102.6 um from it on its west side.
+set halo [expr {20 * $dbu}]
+set macro_boxes {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
+proc over_macro {inst boxes} {
+  set box [$inst getBBox]
+  foreach macro_box $boxes {
+    lassign $macro_box x1 y1 x2 y2
+    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set macro_box [$macro getBBox]
@@ -29,7 +54,7 @@ foreach macro [$block getInsts] {
     set pin_box [$iterm getBBox]
     lassign [$driver_inst getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - [$pin_box xCenter]) + abs($driver_y - [$pin_box yCenter])}]
-    if {$distance <= $reach} continue
+    if {$distance <= $reach && ![over_macro $driver_inst $macro_boxes]} continue
 
     # Buffer in front of the pin, outside the halo
     if {2 * [$pin_box yCenter] < [$macro_box yMin] + [$macro_box yMax]} {
