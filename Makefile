@@ -100,7 +100,16 @@ eco-round:
 	  HANDOFF_SPEF=$(ECO_SPEF_DIR)/fast.spef $(ECO_EXTRACTION) > $(ECO_ROUND_LOGS)_spef_fast.log
 	ECO_STEP=setup ECO_CORNERS=slow ECO_SDC=constraints/func.sdc ECO_IN=$(ECO_ROUND_IN) \
 	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(ECO_STEPS)_setup.odb $(ECO_OPENROAD) flow/eco/repair.tcl \
-	  > $(ECO_ROUND_LOGS)_setup.log
+	  > $(ECO_ROUND_LOGS)_setup.log; \
+	status=$$?; \
+	if [ $$status = 139 ]; then \
+	  echo "setup step crashed with signal 11; again without buffer removal"; \
+	  ECO_STEP=setup ECO_SKIP_BUFFER_REMOVAL=1 ECO_CORNERS=slow ECO_SDC=constraints/func.sdc ECO_IN=$(ECO_ROUND_IN) \
+	    ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(ECO_STEPS)_setup.odb $(ECO_OPENROAD) flow/eco/repair.tcl \
+	    > $(ECO_ROUND_LOGS)_setup_again.log; \
+	  status=$$?; \
+	fi; \
+	[ $$status = 0 ]
 	ECO_STEP=skew ECO_CORNERS="slow fast" ECO_SDC=constraints/func.sdc ECO_IN=$(ECO_STEPS)_setup.odb \
 	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(ECO_STEPS)_skew.odb $(ECO_OPENROAD) flow/eco/repair.tcl \
 	  > $(ECO_ROUND_LOGS)_skew.log

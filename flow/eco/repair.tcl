@@ -24,7 +24,14 @@ switch $::env(ECO_STEP) {
     # Setup at the slow corner alone, the uplink outputs included
     # The margin covers the detailed routes of the changed nets. On run s1y a repair to
     # +0.052 ns read -0.465 ns after the reroute.
-    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
+    # The resizer's buffer removal crashed this step with signal 11 (in stitchTrees) on
+    # run c12's second round, so where the step crashed the Makefile runs it again with
+    # ECO_SKIP_BUFFER_REMOVAL set.
+    set setup_options {}
+    if {[info exists ::env(ECO_SKIP_BUFFER_REMOVAL)]} {
+      lappend setup_options -skip_buffer_removal
+    }
+    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose {*}$setup_options
   }
   skew {
     # Useful skew at the setup misses that sizing left
