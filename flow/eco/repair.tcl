@@ -24,14 +24,23 @@ switch $::env(ECO_STEP) {
     # Setup at the slow corner alone, the uplink outputs included
     # The margin covers the detailed routes of the changed nets. On run s1y a repair to
     # +0.052 ns read -0.465 ns after the reroute.
-    # The resizer's buffer removal crashed this step with signal 11 (in stitchTrees) on
-    # run c12's second round, so where the step crashed the Makefile runs it again with
-    # ECO_SKIP_BUFFER_REMOVAL set.
+    # On run c12's second round the only end below the margin was uplink_data[0], and
+    # the resizer failed on the net from its output register to the pad: buffer removal
+    # crashed the session with signal 11 (in stitchTrees), after which the Makefile runs
+    # the step again with ECO_SKIP_BUFFER_REMOVAL set, and buffering stopped with
+    # RSZ-0074, after which the repair runs again with the uplink outputs left out.
     set setup_options {}
     if {[info exists ::env(ECO_SKIP_BUFFER_REMOVAL)]} {
       lappend setup_options -skip_buffer_removal
     }
-    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose {*}$setup_options
+    if {[catch {repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose {*}$setup_options} message]} {
+      puts "Setup repair stopped: $message"
+      puts "Setup repair again with the uplink outputs left out"
+      set uplink_outputs [get_ports {uplink_data[*] uplink_valid}]
+      set_false_path -to $uplink_outputs
+      repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose {*}$setup_options
+      unset_path_exceptions -to $uplink_outputs
+    }
   }
   skew {
     # Useful skew at the setup misses that sizing left
