@@ -21,6 +21,36 @@ walk table and the mouth of the output FIFO's channel and beside the
 registers whose input they change, and at this scale the picture shows no
 difference from the base's.
 
+## This commit
+
+The RTL here carries five mends that no signed-off layout has yet, each with a
+bench case or check that failed before it and passes now (design review R25
+and R27 to R31):
+
+| Fault | Mend | Test |
+|---|---|---|
+| Hits that reached a link FIFO during a pipeline soft reset were read and lost, and a hit taken just before it went uncounted | the merge reads no FIFO until the cycle after its reset ends, and the pipeline's count events are on the core reset | bench group `resets`, 41 resets with a hit 0 to 40 cycles after the packet |
+| A walk table write behind a full walk queue held the decoder, and packets were lost, acted on twice or mixed | a one-word write buffer with a bypass, a drain hold while the queue stays full, and an acknowledged packet crossing | bench group `config`, the backlog released by `TIME_INCREMENT` 0xFFFFFF with six walk writes and two reads |
+| `IRQ_STATUS` bits 7 and 8 ignored a second event on a link whose sticky flag was set | an event toggle per link and event, synchronized into the core | bench group `edges`, a second alignment loss and a second overflow |
+| A chip reset in a table write could write a word that no packet carried | the registers in front of the table macros' write pins clear on a clock edge | `make table-write-reset`, with its planted fault |
+| The ECO level's frozen-placement exceptions came from the judged database | a committed list of the old input cones by register, and a repair that locks every base cell | the sign-off command's frozen group on the ECO level |
+
+Laying this RTL out again took three flow fixes: the link strips' spread now
+narrows until the receivers' new registers fit (run c12 stopped on FLW-0934),
+an SRAM input pin whose driver stands over a macro gets a pin buffer (c12's
+placed database failed the floorplan check at 102.6 um of 100 um), and the
+base's repair rounds survive a crash of the resizer's buffer removal and an
+RSZ-0074 stop on an uplink output net (c12's second round). Run c13 is `make
+signoff RUN=c13 THREADS=8` in a fresh clone of commit 1fcd5d8, brought forward
+to e3338aa and 441167a while its base was in detailed routing, before its
+repair rounds read either change (runs/c12-c13-mended-rtl.rst). Its placed
+database passes all 18 floorplan checks. Neither level of the mended RTL is
+signed off yet, and `eco/frozen_except.toml` stays empty until an ECO
+insertion on a base of this RTL writes it, so the ECO level's frozen group
+fails until then (signoff/pending).
+
+The figures below are release 1.1's, of the RTL before these mends.
+
 ## Release 1.1
 
 Release 1.1 is commit 3111b58. Run c8 built it with `make signoff RUN=c8
@@ -98,6 +128,7 @@ counts as signed off.
 | `make handoff RUN=NAME` | the hand-off views of the final database: sealed GDS, LEF, netlist with and without supply pins, SPEF and a Liberty model at each corner, SDC of each mode |
 | `make port-timing RUN=NAME` | the worst setup and hold slack of each board interface per mode and corner |
 | `make eco RUN=NAME` | the energy floor revision as an ECO on a routed base run, into `build/flow/NAME_eco`: synthesis of the patched copy, insertion and placement repair, three repair rounds and the last route on full global routes, detailed routing, repair on the extraction (`make eco-fix`), a second such pass where the first one's routes still miss (`make eco-fix ECO_FIX_PASS=2`) and the final stage |
+| `make eco-except RUN=NAME` | copies the [frozen] exceptions that the ECO insertion of run NAME wrote, the old input cones by register, into the committed `eco/frozen_except.toml` |
 | `make pad-list RUN=NAME` | the pad list by edge for the hand-off, checked against the planned ring |
 | `make timing RUN=NAME` | slow-corner timing of the placed database in both modes |
 | `make check-floorplan RUN=NAME` | the project's own check of utilization, keep-out, pads, macros, scan chains, supplies and layers |
@@ -207,4 +238,5 @@ has yet made the ECO to its sign-off with these commits. Clean-clone run c11
 signed off the base again (`SIGNOFF PASS seb`, with c10's routed database
 byte for byte). Its ECO level, with these commits, routed clean after the
 repair and read +0.004 ns of setup and +0.059 ns of hold on the project's own
-extraction. Its sign-off command had not run when this was written.
+extraction. Its sign-off command never ran, because the session ended
+first.
