@@ -154,7 +154,10 @@ document (doc/interface.rst) gives the ports, link words, packets, frames,
 registers and the outcome wherever requests meet. The design review
 (doc/design_review.rst) lists the faults found in the plan, their fixes and
 the tests that cover them. runs/ holds the table of flow runs and a record of
-each run that decided something.
+each run that decided something. The trial patches there are outside the
+build and CI: `k18-base-buffers.patch`, `k19-fanout-trees.patch` and
+`k21-ladders.patch` apply to commit 5c81265, `k23-hold-cells.patch` to commit
+38c81e9, and `pl2-pin-cells.patch` to commit afa06fa.
 
 ## Open items
 
