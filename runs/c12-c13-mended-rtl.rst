@@ -45,13 +45,13 @@ checks. On a copy of that database the rest of CI's flow half passed too: the
 check on the broken database, the scan shift simulation (12 checks, chains of
 2,316, 2,316 and 2,317 flip-flops) and the sign-off command's early groups.
 
-=================  ===============  ===============
-Placed database    c12 (628aa3e)    c13 (1fcd5d8)
-=================  ===============  ===============
-SRAM input buffers 324              364
-macro_pins         102.6 um, fails  passes
-floorplan check    17 of 18         18 of 18
-=================  ===============  ===============
+==================  ===============  ===============
+Placed database     c12 (628aa3e)    c13 (1fcd5d8)
+==================  ===============  ===============
+SRAM input buffers  324              364
+macro_pins          102.6 um, fails  passes
+floorplan check     17 of 18         18 of 18
+==================  ===============  ===============
 
 Resizer crash in the base's second repair round
 -----------------------------------------------
@@ -81,3 +81,35 @@ again with the uplink outputs left out, as the skew and hold steps already
 do. On c12's round-2 input, at four threads, the step then completed. c12
 itself was not resumed, since its placement is not that of the commit under
 test, and c13 carries both commits from its first repair round on.
+
+Run c13 up to the repair rounds
+-------------------------------
+
+Run c13 is ``make signoff RUN=c13 THREADS=8`` in a fresh clone of commit
+1fcd5d8, started at 20:11. It was brought forward to e3338aa and 441167a
+while its base was in detailed routing, before its first repair round, so
+its rounds ran with both changes. Its detailed routing ended clean (19,290
+violations after the first pass, 0 after the last). The worst path on the
+global routes ran from ``u_regs.control[8]``, the calibration enable, into
+calib's multiplier, with the launch clock in the north strip 1.2 ns later than
+the capture clock::
+
+    3.988 ^ u_core.u_regs.control[8]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_2)
+    10.859 ^ u_core.u_calib.product_high[13]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+    -1.040   slack (VIOLATED)
+
+Slow corner, function mode, setup slack of the round's setup step on the
+extraction, before and after its repair:
+
+=================  ===============  ===============
+Step               c12              c13
+=================  ===============  ===============
+global routes      -0.220 ns        -1.040 ns
+round 1 setup      -0.104, +0.146   -1.225, +0.121
+round 2 setup      +0.072, crashed  -0.443, +0.219
+=================  ===============  ===============
+
+The setup step did not crash in c13's second round, and its shift-mode hold
+ended at +0.059 ns. The third round had not finished, and the base's finish
+and sign-off and the ECO level had not started, when the session ended, so c13 gives no sign-off
+figure, no frozen list and no ECO result.

@@ -88,6 +88,8 @@ c10t5     3cdf327  ECO fix     -0.120    not read  +0.058     0         0       
 c10t9     0902719  sign-off    +0.073    0.000     +0.054     0         0        866,474     T5 with buffers after slow base drivers; some groups left out (T9)
 c11       0f5ded5  sign-off    +0.206    0.000     +0.054     0         0        859,516     base level of make signoff from a clean clone: SIGNOFF PASS seb
 c11_eco   f363fb2  ECO fix     +0.004    not read  +0.059     0         0        not read    ECO level of c11: its routes after eight slow-driver buffers and the repair; no sign-off
+c12       628aa3e  ECO round   +0.146    0.000     +0.012     0         0        not read    mended RTL (9137e77), clean clone; round 2's setup step crashed in the resizer
+c13       441167a  ECO round   +0.219    0.000     +0.059     0         0        not read    mended RTL with a pin buffer over macros (1fcd5d8); stopped by the session after round 2
 ========  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
 
 Runs f2 to f14 give slack after the clock tree (slow setup, fast hold, placement
@@ -144,7 +146,7 @@ the changed ends on the last route session's global routes or, for K13, its
 third round's start. Runs c3z_eco to c3zg_eco are runs K17 to K23 (record
 ``eco-diodes``): the sign-off command's figures on the final databases of K17
 and K22, with some groups left out, and for the others the changed ends on the extraction
-of their detailed routes, before the repair on the extraction. Runs c3zi_eco to c9k_eco are runs K24 to K26 (record ``eco-hold-access``): the sign-off command's figures on the final databases of K24 and K25, with some groups left out, and K26's last route session's own figure. Run c10 gives the sign-off command's figures on the base's final database of a clean-clone ``make signoff`` started at commit f3b3d39 and brought forward to 81a77b1 before its ECO level began, and c10_eco the changed ends on the extraction of its ECO's routes after the first repair on the extraction, with the router's count of violations left (record ``eco-hold-access``). Run c11 gives the sign-off command's figures on the base's final database of a clean-clone ``make signoff`` started at commit 0f5ded5 and brought forward to f363fb2 before its ECO level reached the repair on the extraction, and c11_eco the ECO step's own figures on the extraction of its routes after the repair on the extraction (record ``eco-fix-routes``). Runs c10t5 and c10t9 are trials T5 and T9 of record ``eco-fix-routes``, made again in c10's clone and ECO folder from c10's reroute: T5's figures are the ECO step's own on the extraction of its routes, T9's the sign-off command's with some groups left out. Runs c9 and c9_eco give the sign-off command's figures on the two final
+of their detailed routes, before the repair on the extraction. Runs c3zi_eco to c9k_eco are runs K24 to K26 (record ``eco-hold-access``): the sign-off command's figures on the final databases of K24 and K25, with some groups left out, and K26's last route session's own figure. Run c10 gives the sign-off command's figures on the base's final database of a clean-clone ``make signoff`` started at commit f3b3d39 and brought forward to 81a77b1 before its ECO level began, and c10_eco the changed ends on the extraction of its ECO's routes after the first repair on the extraction, with the router's count of violations left (record ``eco-hold-access``). Runs c12 and c13 give the setup step's own figure on the extraction after the repair of their last finished setup step (round 1 in c12, round 2 in c13), and the smallest hold figure of that round, slow corner for c12 and shift mode for c13 (record ``c12-c13-mended-rtl``). Run c11 gives the sign-off command's figures on the base's final database of a clean-clone ``make signoff`` started at commit 0f5ded5 and brought forward to f363fb2 before its ECO level reached the repair on the extraction, and c11_eco the ECO step's own figures on the extraction of its routes after the repair on the extraction (record ``eco-fix-routes``). Runs c10t5 and c10t9 are trials T5 and T9 of record ``eco-fix-routes``, made again in c10's clone and ECO folder from c10's reroute: T5's figures are the ECO step's own on the extraction of its routes, T9's the sign-off command's with some groups left out. Runs c9 and c9_eco give the sign-off command's figures on the two final
 databases of a clean-clone ``make signoff`` (record ``eco-diodes``), the ECO's
 read before its drc group ended. Runs c8 and c8_eco give the sign-off command's figures on
 the two final databases of release 1.1 (record ``c8-release``). Runs c7 and c7_eco give the sign-off

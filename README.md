@@ -44,8 +44,10 @@ RSZ-0074 stop on an uplink output net (c12's second round). Run c13 is `make
 signoff RUN=c13 THREADS=8` in a fresh clone of commit 1fcd5d8, brought forward
 to e3338aa and 441167a while its base was in detailed routing, before its
 repair rounds read either change (runs/c12-c13-mended-rtl.rst). Its placed
-database passes all 18 floorplan checks. Neither level of the mended RTL is
-signed off yet, and `eco/frozen_except.toml` stays empty until an ECO
+database passes all 18 floorplan checks, its detailed routing ended clean, and
+its second repair round's setup step reached +0.219 ns on the extraction, but
+the session ended before its third round, its sign-off or its ECO level had
+finished. Neither level of the mended RTL is signed off yet, and `eco/frozen_except.toml` stays empty until an ECO
 insertion on a base of this RTL writes it, so the ECO level's frozen group
 fails until then (signoff/pending).
 
