@@ -453,7 +453,9 @@ proc repair_eco {margin slew args} {
     if {[dict exists $::base_held [$inst getName]]} {
       dict unset new $inst
     }
-    if {![dict exists $new $inst] && ![$inst isDoNotTouch]} {
+    # Antenna diodes stay free, since a held diode stops the slew repair (RSZ-3006) on
+    # every ECO net that it guards. follow_diodes takes them back to their gates' nets.
+    if {![dict exists $new $inst] && ![$inst isDoNotTouch] && ![is_diode $inst]} {
       $inst setDoNotTouch 1
       lappend held_insts $inst
     }
@@ -501,7 +503,11 @@ proc repair_eco {margin slew args} {
     # c3's ECO a new net had 35 loads (2.73 ns of slew against a limit of 2.51 ns), and
     # the old cone's removal had taken a repair buffer, so that a NOR3 of the read
     # multiplexer drove 0.15 pF to its patch gate. A net that stops the repair (RSZ-3006
-    # at a held load) is held as well and the repair runs again, at most five times. It
+    # at a held load, RSZ-0074 where its global route misses a pin) is held as well and
+    # the repair runs again, up to 40 times, since each of the 32 patch nets into the held
+    # answer register stops it once. On trial t13 five attempts ran out on those nets, the
+    # repair never reached the ECO's long nets, and an o21ai_1 drove 0.18 pF over 420 um
+    # into the walk queue's write pointer, with 2.65 ns of slew. It
     # runs on the placement estimate, since it stops with EST-0104 on the global routes
     # while the incremental routing is open. The old cone's removal also takes the base's
     # wire buffers on the long read paths of the register block, and the patch gates that
@@ -534,7 +540,7 @@ proc repair_eco {margin slew args} {
         $net setDoNotTouch 1
         lappend held_nets $net
       }
-      for {set attempt 1} {$attempt <= 5} {incr attempt} {
+      for {set attempt 1} {$attempt <= 40} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {repair_design -max_wire_length $::eco_wire_length -verbose} message]
         set text [utl::teeStringEnd]
@@ -542,10 +548,14 @@ proc repair_eco {margin slew args} {
           break
         }
         puts "ECO repair of slew stopped: $message"
-        if {![regexp {insert buffer before loads for net (\S+)} $text -> name]} {
+        if {![regexp {insert buffer before loads for net (\S+)} $text -> name]
+            && ![regexp {RSZ-0074\].* and net '([^']+)'} $text -> name]} {
           break
         }
         set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$::block findNet [string map {\\ ""} $name]]
+        }
         if {$net eq "NULL"} {
           break
         }
