@@ -16,7 +16,7 @@ export TMPDIR ?= /tmp
 
 .PHONY: synth floorplan place cts global-route detail-route route finish clock-report timing early \
   check-floorplan check-floorplan-fault reset-x scan-shift unit table-write-reset ci ci-function ci-flow \
-  eco-route eco-round signoff signoff-base signoff-eco clean-flow
+  eco-route eco-round eco-drc signoff signoff-base signoff-eco clean-flow
 
 include flow/gds.mk flow/handoff.mk
 -include eco/eco.mk
@@ -88,6 +88,20 @@ eco-route:
 	  ECO_ROUND_IN=$(RESULTS)/5_4_eco_1.odb ECO_ROUND_OUT=$(RESULTS)/5_4_eco_2.odb
 	$(MAKE) --no-print-directory eco-round RUN=$(RUN) THREADS=$(THREADS) ECO_ROUND=3 \
 	  ECO_ROUND_IN=$(RESULTS)/5_4_eco_2.odb ECO_ROUND_OUT=$(RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory eco-drc RUN=$(RUN) THREADS=$(THREADS)
+
+# Routes again of the nets that the last round's detailed routing left in violation,
+# in a session of its own on its routed database
+ECO_DRC = $(REPORTS)/5_4_eco_drc.rpt
+eco-drc:
+	if grep -q "^violation type" $(ECO_DRC); then \
+	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_drc_in.odb; \
+	  ECO_STEP=reroute ECO_CORNERS=slow ECO_SDC=constraints/func.sdc ECO_IN=$(RESULTS)/5_4_eco_drc_in.odb \
+	    DRC_IN=$(ECO_DRC) DRC_OUT=$(REPORTS)/5_4_eco_drc_again.rpt ECO_OUT=$(RESULTS)/5_route.odb \
+	    $(ECO_OPENROAD) flow/eco/drc_reroute.tcl > $(ECO_LOGS)/5_4_eco_drc.log || exit 1; \
+	  grep -E "^Wires destroyed|DRT-0199" $(ECO_LOGS)/5_4_eco_drc.log | tail -n 2; \
+	  ! grep -q "^violation type" $(REPORTS)/5_4_eco_drc_again.rpt; \
+	fi
 
 ECO_SPEF_DIR = $(WORK)/eco_spef_$(ECO_ROUND)
 ECO_STEPS = $(RESULTS)/5_4_eco_$(ECO_ROUND)
@@ -121,6 +135,7 @@ eco-round:
 	  > $(ECO_ROUND_LOGS)_shift_hold.log
 	ECO_BASE=$(ECO_ROUND_IN) ECO_LOCATIONS=$(ECO_STEPS)_locations.txt $(OPENROAD) flow/eco/locations.tcl \
 	  > $(ECO_ROUND_LOGS)_locations.log
+	rm -f $(REPORTS)/5_4_eco_drc.rpt
 	ECO_STEP=reroute ECO_CORNERS=slow ECO_SDC=constraints/func.sdc ECO_IN=$(ECO_STEPS)_shift_hold.odb \
 	  ECO_LOCATIONS=$(ECO_STEPS)_locations.txt ECO_OUT=$(ECO_ROUND_OUT) $(ECO_OPENROAD) flow/eco/reroute.tcl \
 	  > $(ECO_ROUND_LOGS)_reroute.log
