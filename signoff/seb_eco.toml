@@ -112,7 +112,7 @@ reason = "packet handshake toggle from the downlink domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_cmd_decoder.toggle_taken"]
+from = ["u_core.u_cmd_decoder.packet_taken"]
 reason = "packet handshake toggle from the core back to the downlink receiver"
 
 [[crossing]]
