@@ -1,20 +1,20 @@
 name,figure,value
 seb,bench_hits_lost,0
 seb,bench_sustained_mhits,12.8
-seb,cell_area_um2,858864
+seb,cell_area_um2,882326
 seb,core_area_um2,2.3785e+06
 seb,die_area_um2,5.14382e+06
-seb,excepted_endpoints,1619
+seb,excepted_endpoints,1711
 seb,exceptions,18
-seb,hold_slack_ns,0.05425
+seb,hold_slack_ns,0.056543
 seb,max_delays_ns,7.5
 seb,multicycles,1
 seb,period_ns,7.5
-seb,power_mw,114.687
-seb,setup_slack_ns,0.205818
-seb,synth_cells,35275
-seb,timed_endpoints,48116
-seb,wire_length_um,3.60947e+06
+seb,power_mw,117.01
+seb,setup_slack_ns,0.044637
+seb,synth_cells,35668
+seb,timed_endpoints,48580
+seb,wire_length_um,3.72504e+06
 seb_eco,bench_hits_lost,0
 seb_eco,bench_sustained_mhits,12.8
 seb_eco,cell_area_um2,866474

@@ -9,17 +9,13 @@ two-bit downlink carries configuration packets in, and read answers travel
 back on the uplink. The chip is built flat in IHP SG13G2 with a 64-pad ring,
 nine SRAM macros and a 133 MHz core clock.
 
-![Routed chip with the energy floor revision, run c8](runs/c8-eco-routed.png)
+![Routed base chip, run c13](runs/c13-routed.png)
 
-The picture shows the final database of the energy floor revision from run
-c8: the pad ring, the west column of six two-port macros with the link strips
-beside it, the calibration pair against the east edge, the walk table, and
-the empty keep-out at the northeast corner. The signal routing (magenta) is
-densest in the channels between the macro pairs and over the clusterer east
-of the column. The revision's cells stand in the reserved region between the
-walk table and the mouth of the output FIFO's channel and beside the
-registers whose input they change, and at this scale the picture shows no
-difference from the base's.
+The picture shows c13's final base database: the pad ring, the west column of
+six two-port macros with the link strips beside it, the calibration pair
+against the east edge, the walk table, and the empty keep-out at the
+northeast corner. The signal routing (magenta) is densest in the channels
+between the macro pairs and over the clusterer east of the column.
 
 ## This commit
 
@@ -35,23 +31,70 @@ and R27 to R31):
 | A chip reset in a table write could write a word that no packet carried | the registers in front of the table macros' write pins clear on a clock edge | `make table-write-reset`, with its planted fault |
 | The ECO level's frozen-placement exceptions came from the judged database | a committed list of the old input cones by register, and a repair that locks every base cell | the sign-off command's frozen group on the ECO level |
 
-Laying this RTL out again took three flow fixes: the link strips' spread now
-narrows until the receivers' new registers fit (run c12 stopped on FLW-0934),
-an SRAM input pin whose driver stands over a macro gets a pin buffer (c12's
-placed database failed the floorplan check at 102.6 um of 100 um), and the
-base's repair rounds survive a crash of the resizer's buffer removal and an
-RSZ-0074 stop on an uplink output net (c12's second round). Run c13 is `make
-signoff RUN=c13 THREADS=8` in a fresh clone of commit 1fcd5d8, brought forward
-to e3338aa and 441167a while its base was in detailed routing, before its
-repair rounds read either change (runs/c12-c13-mended-rtl.rst). Its placed
-database passes all 18 floorplan checks, its detailed routing ended clean, and
-its second repair round's setup step reached +0.219 ns on the extraction, but
-the session ended before its third round, its sign-off or its ECO level had
-finished. Neither level of the mended RTL is signed off yet, and `eco/frozen_except.toml` stays empty until an ECO
-insertion on a base of this RTL writes it, so the ECO level's frozen group
-fails until then (signoff/pending).
+Run c13 laid this RTL out with `make signoff RUN=c13 THREADS=8` in a fresh
+clone of commit 1fcd5d8 (runs/c12-c13-mended-rtl.rst). The clone was brought
+forward to 441167a before its repair rounds, to 5c25f83 (documents only) when
+it resumed after a session stop in its second round, to d01089e before its
+base's sign-off command started, and to ca0293e before its ECO level's
+sign-off command started. Laying the RTL out took six fixes: link strips that narrow until the receivers' new
+registers fit, a pin buffer for an SRAM input whose driver stands over a
+macro, repair rounds that survive a crash and an RSZ-0074 stop of the
+resizer, a route repair after the last round (`make eco-drc`, commit 54a20fb)
+for wires that a pin swap had left on the wrong pins, an ECO slew repair that
+no longer gives up on held loads (commit 1ec2b1e), and the decoder's taken
+toggle under its netlist name in both crossing lists (commit ca0293e).
 
-The figures below are release 1.1's, of the RTL before these mends.
+| Level | Verdict of the sign-off command in run c13 |
+|---|---|
+| Base chip, `seb` | `SIGNOFF FAIL seb (not signed off): 28 passed; failed: crossings, electrical, record; not applicable: frozen, rebuilt, levels` |
+| Energy floor revision, `seb_eco` | not finished at this commit |
+
+The base chip of this RTL is not signed off. Setup and hold are met at every
+corner in both modes, and three groups failed. The crossings group read the
+decoder's taken toggle under its RTL name, which synthesis does not keep.
+With the name that the netlist uses (commit ca0293e) the group passes all 15
+items on c13's final database, run alone. The record group compared c13's
+figures with those recorded for the RTL before the mends (cell area 882,330
+against 858,864 um2, setup slack +0.045 against +0.206 ns, and the wire length,
+power and excepted endpoints), and `signoff run --record` on c13's final
+database has since written c13's own into runs/signoff.csv. The electrical group found one pin
+over its slew limit, `u_cal_t/A_REN` at 1.407 ns against 0.595 ns at the slow
+corner. The route repair had routed that net again, and the antenna repair
+put its diode on the far side of the calibration macro, 145 um below the pin,
+so a buf_1 drives the detour. That miss stands in signoff/pending.
+
+| Target | Specification | Base, run c13 |
+|---|---|---|
+| Core clock, slow corner | 7.5 ns (133 MHz) | met, WNS +0.045 ns at `u_clusterer.close_energy[1]`, TNS 0 |
+| Setup, typical and fast corners | no negative slack | +2.509 ns typical, +3.472 ns fast |
+| Hold, every corner, both modes | no negative slack | met, smallest +0.057 ns (fast, shift mode), +0.077 ns (fast, function mode) |
+| Uplink output setup and hold | 6 ns and 2 ns at the board | met, setup +0.212 ns on `uplink_data[0]`, hold +4.542 ns (slow) |
+| Link and downlink inputs | 1.0 to 4.5 ns and 2 to 9 ns | met, smallest slack +0.182 ns (link hold, slow) |
+| Shift mode | timed at 20 MHz | met, setup +8.723 ns, hold +0.057 ns |
+| core_clk tree | 2.25 ns latest, 0.25 ns skew (specification) | missed, 2.411 to 3.477 ns and 1.067 ns skew at the slow corner (the project's clock report); the latest are clusterer registers that the useful-skew step delays on purpose |
+| Slew, capacitance, fanout | Liberty's limits, fanout 8 | one pin missed, `u_cal_t/A_REN` 1.407 ns against 0.595 ns (slow) |
+| Clock-domain crossings | every crossing listed with its scheme | failed on c13's full run for one name, passes alone with commit ca0293e |
+| Keep-out, pads, macros, scan chains, SRAM pins | as planned | 17 of 18 floorplan checks pass; SRAM pins fail at 291.8 um of 100 |
+| Detailed routing violations | none | 0, routing group passed |
+| DRC, LVS | kit rules, no waiver; clean | DRC passed, with 848 Pad.fR markers where the kit's bond pad meets its I/O cell, noted and not counted by the command; LVS passed, 27 of 27 items |
+| Static IR drop | 3% per rail | passed |
+| Mutants, coverage, gate-level simulation, equivalence | as the command's bars | passed |
+| Scan shift of the final netlist | every chain flushes | 12 of 12 checks pass |
+| Four-state reset check | no unknown control output | passed, 530 checks |
+
+c13's energy floor revision ran on that base with the committed frozen list
+(`eco/frozen_except.toml`, 97 cells of 37 registers' old cones, from c13's
+own insertion). Its changed ends read +0.025 ns of setup at the slow corner
+and +0.072 ns of hold at the ends they reach on the project's extraction of
+its detailed routes, which ended with no violation. The repair on the
+extraction lost slack in its first pass and was kept out, and the second pass
+found timing met, so the routed database is the reroute's. The ECO added 532
+cells and removed 111 (the 97 listed and 14 antenna diodes), resized one and
+moved none, the 14 diodes that the insertion renames aside. Its sign-off
+command had not finished at this commit, so the revision has no sign-off
+figure yet.
+
+The figures of release 1.1 below are of the RTL before these mends.
 
 ## Release 1.1
 
@@ -125,7 +168,8 @@ counts as signed off.
 | `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, the clusterer unit test, the four-state reset check and the table write reset check, beside the flow through placement, the floorplan check and its broken-database test, the scan shift simulation, and `signoff --early` on the placed database |
 | `make place RUN=NAME THREADS=8` | synthesis, outline, floorplan, power grid, scan stitching, placement and setup repair into `build/flow/NAME` |
 | `make cts`, `make global-route`, `make route`, `make finish` with `RUN=NAME` | clock tree and global routing, each followed by shift-mode hold repair, then detailed routing with antenna repair and filler, then the final database, the flow's GDS, seal ring, fill and the kit's density rules |
-| `make eco-route RUN=NAME` | the scripted repairs on the routed database in three rounds, each on a fresh extraction (slew and setup, useful skew, hold, shift-mode hold), then antenna diodes, detailed routes of the nets on new, resized and moved cells and the filler again, into `5_route.odb` |
+| `make eco-route RUN=NAME` | the scripted repairs on the routed database in three rounds, each on a fresh extraction (slew and setup, useful skew, hold, shift-mode hold), then antenna diodes, detailed routes of the nets on new, resized and moved cells and the filler again, into `5_route.odb`, and last `make eco-drc` |
+| `make eco-drc RUN=NAME` | where the last round's detailed routing left violations, routes every net that the router's report names again, with antenna repair and filler |
 | `make signoff RUN=NAME THREADS=8` | everything from a clean checkout to the sealed GDS, the scripted repairs on the routed database included, then the `signoff` command, the scan shift simulation of the final netlist, the four-state reset check, skew and insertion delay per clock and corner, the floorplan check, the pad list by edge, the hand-off views and the board-side port timing. The energy floor ECO starts from the base's routed database beside the base's finish and sign-off, with its own sign-off and checks |
 | `make handoff RUN=NAME` | the hand-off views of the final database: sealed GDS, LEF, netlist with and without supply pins, SPEF and a Liberty model at each corner, SDC of each mode |
 | `make port-timing RUN=NAME` | the worst setup and hold slack of each board interface per mode and corner |
@@ -159,7 +203,8 @@ the tests that cover them. runs/ holds the table of flow runs and a record of
 each run that decided something. The trial patches there are outside the
 build and CI: `k18-base-buffers.patch`, `k19-fanout-trees.patch` and
 `k21-ladders.patch` apply to commit 5c81265, `k23-hold-cells.patch` to commit
-38c81e9, and `pl2-pin-cells.patch` to commit afa06fa.
+38c81e9, `pl2-pin-cells.patch` to commit afa06fa, and `c13r4-rewired-cells.patch` to
+commit ca0293e.
 
 ## Open items
 
