@@ -17,17 +17,17 @@ seb,timed_endpoints,48580
 seb,wire_length_um,3.72504e+06
 seb_eco,bench_hits_lost,0
 seb_eco,bench_sustained_mhits,12.8
-seb_eco,cell_area_um2,866474
+seb_eco,cell_area_um2,889138
 seb_eco,core_area_um2,2.3785e+06
 seb_eco,die_area_um2,5.14382e+06
-seb_eco,excepted_endpoints,1619
+seb_eco,excepted_endpoints,1711
 seb_eco,exceptions,18
-seb_eco,hold_slack_ns,0.054229
+seb_eco,hold_slack_ns,0.055332
 seb_eco,max_delays_ns,7.5
 seb_eco,multicycles,1
 seb_eco,period_ns,7.5
-seb_eco,power_mw,115.238
-seb_eco,setup_slack_ns,0.073399
-seb_eco,synth_cells,35427
-seb_eco,timed_endpoints,48308
-seb_eco,wire_length_um,3.68697e+06
+seb_eco,power_mw,117.512
+seb_eco,setup_slack_ns,0.024935
+seb_eco,synth_cells,36271
+seb_eco,timed_endpoints,48772
+seb_eco,wire_length_um,3.8067e+06
