@@ -269,7 +269,24 @@ and 14 moved, the moved being the renamed antenna diodes, and no removal
 outside the insertion's list.
 
 The ECO level's sign-off command started at 05:11 with the clone at ca0293e
-and had not ended when this record was written. Its electrical group had
-already failed on the same read enable, at 1.254 ns against 0.595 ns, since
-the ECO keeps that net. The ECO's figures in runs/signoff.csv are still trial
-T9's, so its record group will fail as the base's did.
+and ended with one failed group::
+
+    PASS  slack        42 of 42 items passed, 367 s
+    PASS  frozen       5 of 5 items passed, 556 s
+    FAIL  electrical   13 of 19 items passed, 348 s
+        fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_calib.u_cal_t.u_sram/A_REN 1.254 ns (at most 0.5952)
+    PASS  drc          3 of 3 items passed, 4844 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL seb_eco (not signed off): 30 passed; failed: electrical; not applicable: rebuilt, levels, faults
+
+The read enable is the base's net, which the ECO keeps. The command had read
+the pending list before the row for that net was committed, so the miss
+counts as failed, not open. The ECO level's figures in runs/signoff.csv were
+recorded with ``--record`` from c13_eco's final database while the command
+was in its drc group, which is why its record group passed. The scan shift
+simulation of the ECO's netlist passed 12 of 12 checks, its pad list matched
+the ring, and its hand-off views and port timing were written.
+
+Trial c13r4's reroute with the pin nets compared reached 0 violations in its
+detailed routing. Its antenna round found four nets and was still routing
+when this record was written.

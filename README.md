@@ -47,7 +47,7 @@ toggle under its netlist name in both crossing lists (commit ca0293e).
 | Level | Verdict of the sign-off command in run c13 |
 |---|---|
 | Base chip, `seb` | `SIGNOFF FAIL seb (not signed off): 28 passed; failed: crossings, electrical, record; not applicable: frozen, rebuilt, levels` |
-| Energy floor revision, `seb_eco` | not finished at this commit |
+| Energy floor revision, `seb_eco` | `SIGNOFF FAIL seb_eco (not signed off): 30 passed; failed: electrical; not applicable: rebuilt, levels, faults` |
 
 The base chip of this RTL is not signed off. Setup and hold are met at every
 corner in both modes, and three groups failed. The crossings group read the
@@ -84,15 +84,26 @@ so a buf_1 drives the detour. That miss stands in signoff/pending.
 
 c13's energy floor revision ran on that base with the committed frozen list
 (`eco/frozen_except.toml`, 97 cells of 37 registers' old cones, from c13's
-own insertion). Its changed ends read +0.025 ns of setup at the slow corner
-and +0.072 ns of hold at the ends they reach on the project's extraction of
-its detailed routes, which ended with no violation. The repair on the
-extraction lost slack in its first pass and was kept out, and the second pass
-found timing met, so the routed database is the reroute's. The ECO added 532
-cells and removed 111 (the 97 listed and 14 antenna diodes), resized one and
-moved none, the 14 diodes that the insertion renames aside. Its sign-off
-command had not finished at this commit, so the revision has no sign-off
-figure yet.
+own insertion), and its sign-off command passed every group but electrical,
+which fails on the base's `u_cal_t/A_REN` net that the ECO keeps (1.254 ns
+against 0.595 ns). The frozen group passed with that list, and no base cell
+was removed or moved beyond it. The command read the pending list before the
+row for that net reached the clone, so the miss counts as failed rather than
+open. Its figures in runs/signoff.csv were recorded from the same database
+while the command was in its drc group.
+
+| Target | Specification | Revision, run c13_eco |
+|---|---|---|
+| Core clock, slow corner | 7.5 ns (133 MHz) | met, WNS +0.025 ns at `u_cmd_decoder.answer_value[2]` |
+| Setup, typical and fast corners | no negative slack | +2.509 ns typical, +3.472 ns fast |
+| Hold, every corner, both modes | no negative slack | met, smallest +0.055 ns (fast, shift mode), +0.072 ns (fast, function mode) at `u_cal_t/A_DIN[3]` |
+| Uplink output setup and hold | 6 ns and 2 ns at the board | met, setup +0.212 ns, hold +4.542 ns (slow) |
+| Link and downlink inputs | 1.0 to 4.5 ns and 2 to 9 ns | met, smallest slack +0.181 ns (link hold, slow) |
+| Slew, capacitance, fanout | Liberty's limits, fanout 8 | one pin missed, the base's `u_cal_t/A_REN`, 1.254 ns against 0.595 ns (slow) |
+| Cells moved by the ECO | none (goal of this level) | none, goals passed; 532 cells added, 111 removed (the 97 listed and 14 antenna diodes), 1 resized |
+| Frozen outline, pads, pin order, placement | kept, except the listed cones | frozen group passed, 5 of 5 items |
+| DRC, LVS, routing, antennas, IR drop | as the base | passed |
+| Scan shift, pad list | as the base | 12 of 12 checks, 64 pads in the planned order |
 
 The figures of release 1.1 below are of the RTL before these mends.
 
