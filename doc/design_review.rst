@@ -137,4 +137,10 @@ R31      The energy floor revision's frozen-placement exceptions      serious   
          were written by the ECO run from its own database, so a                by register, and any other removal or move fails the frozen
          base cell removed or moved by the ECO's timing repair was              group (specification, Energy floor revision).
          excepted with a generic reason and nothing could fail.
+R32      A register write, one low clock, then a run of one clock.    serious   A run of the wrong length flips a toggle of its own, which   bench run ``config``, short runs after a packet
+         The receiver loaded its held register only while the                   the decoder counts as a bad packet, and only 32-clock runs
+         decoder's taken toggle had returned, two to three clocks               use the held register (specification, Downlink and
+         after the packet, so a short run that ended sooner was                 decoder).
+         dropped uncounted and its assertion stopped the
+         simulation.
 =======  ===========================================================  ========  ===========================================================  ==============================================

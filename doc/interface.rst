@@ -77,7 +77,10 @@ bits per ``downlink_clk`` rising edge, most significant bits first, with
 ``downlink_data[1]`` carrying the earlier bit of each pair. ``downlink_valid``
 must be low for at least one clock between packets. A run of
 ``downlink_valid`` that is not exactly 32 clocks long is dropped and counted
-as a bad packet.
+as a bad packet, whatever its length and however soon it follows the run
+before it. It is counted at most 12 core cycles after it ends, and after every
+read that ended before it has sampled its register, so a read of
+``BAD_PACKETS`` that ends before the run does not include it.
 
 =======  =======  ================================================================
 Bits     Field    Meaning

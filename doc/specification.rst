@@ -405,17 +405,29 @@ scan chain outputs replace ``uplink_data[2:0]``.
 Downlink and decoder
 --------------------
 
-``downlink_rx`` shifts in two bits per clock while ``downlink_valid`` is high.
-When valid falls it hands the packet and a length flag (exactly 32 clocks) to
-the core through a held 65-bit register and a toggle that is synchronized into
-the core domain. The decoder returns the toggle that it has taken through a
-synchronizer in the downlink domain, and the receiver loads its register only
-while the two toggles agree, so a packet is never overwritten before the core
-has taken it. The decoder is busy for at most four cycles a packet, and a
-packet takes 33 clocks (88 core cycles), so the register is always free when
-the next packet ends, and an assertion in the
-receiver checks it. The decoder checks length, type and check byte, and
-carries out the packet.
+``downlink_rx`` shifts in two bits per clock while ``downlink_valid`` is high
+and counts the clocks of each run. When a run of exactly 32 clocks ends, it
+hands the packet to the core through a held 64-bit register and a toggle that
+is synchronized into the core domain. The decoder returns the toggle that it
+has taken through a synchronizer in the downlink domain, and the receiver
+loads its register only while the two toggles agree, so a packet is never
+overwritten before the core has taken it. The decoder is busy for at most four
+cycles a packet, and packets of 32 clocks end at least 33 clocks (88 core
+cycles) apart, so the register is always free when the next packet ends, and
+an assertion in the receiver checks it.
+
+A run of any other length carries no data to the core. The receiver flips a
+second toggle, ``bad_run_toggle``, which the decoder synchronizes and counts
+as a bad packet two cycles later, at the same step as a packet that fails its
+check. Runs end at least two downlink clocks apart (one high and one low
+clock), so each level of that toggle lasts more than five core cycles and no
+change is missed, however short the runs. A run that ends after a packet
+reaches the decoder at least four core cycles after that packet's toggle, so
+it is counted after the packet has been checked and after a read in it has
+sampled its register. Assertions in the decoder check that a bad run never
+arrives while a packet waits for capture and that two bad packets are never
+counted in one cycle. The decoder checks type, table number and check byte,
+and carries out the packet.
 
 Clocks, resets and modes
 ------------------------
@@ -553,8 +565,8 @@ Unit               Ports
 ``uplink_tx``      clk, core_rst_n, pipe_rst_n, test_mode, scan_out[2:0], word_valid,
                    word_data[11:0]; out word_strobe, uplink_clk, uplink_data[11:0], uplink_valid
 ``downlink_rx``    clk, rst_n, downlink_data[1:0], downlink_valid; out packet_toggle,
-                   packet_data[63:0], packet_length_ok; in packet_taken (raw)
-``cmd_decoder``    clk, rst_n (core), packet_toggle (raw), packet_data, packet_length_ok;
+                   packet_data[63:0], bad_run_toggle; in packet_taken (raw)
+``cmd_decoder``    clk, rst_n (core), packet_toggle (raw), packet_data, bad_run_toggle (raw);
                    out packet_taken; register port; table port; out sync_valid,
                    sync_time[23:0], in sync_taken;
                    answer_valid, answer_data[47:0], in answer_room; bad_packet, read_dropped
@@ -769,7 +781,9 @@ reorder   late, early and fifth-in-slot drops with counters, hits at the early e
 config    table writes during traffic, enables, register read-back, bad packets, reads beyond
           four answers with pause held, counter clear, six walk writes at the full close rate,
           six walk writes and two reads one downlink clock apart behind a backlog that
-          ``TIME_INCREMENT`` 0xFFFFFF releases
+          ``TIME_INCREMENT`` 0xFFFFFF releases, runs of 1 to 6 clocks 1 to 3 low clocks
+          behind a register write and pairs of short runs one low clock apart, each
+          counted once in ``BAD_PACKETS``
 uplink    a pause of 26 us at full rate with the FIFO full and clusters dropped, answers
           first, short random pauses, frame integrity on every word
 link      invalid words, alignment loss and recovery at another bit offset, link enables

@@ -4,6 +4,8 @@
 // which keeps the packet until then. The next cycle checks length, type, table
 // number and check byte and starts a register write or read, a table write
 // held until table_ack, or a time sync held until the reorder buffer takes it.
+// Runs of the wrong length arrive on a toggle of their own and are counted as
+// bad packets at the same pipeline step as a packet that fails its check.
 // A read answer that finds the framer's queue full is dropped and counted, so
 // the decoder never waits for the uplink.
 module cmd_decoder (
@@ -13,7 +15,7 @@ module cmd_decoder (
   // Packet crossing from the downlink domain
   input  logic        packet_toggle,
   input  logic [63:0] packet_data,
-  input  logic        packet_length_ok,
+  input  logic        bad_run_toggle,
   input  logic        downlink_soft_reset,
   output logic        packet_taken,
 
@@ -67,7 +69,6 @@ module cmd_decoder (
   // arriving, not a packet, so it is taken without a capture.
   logic        toggle_taken;
   logic        packet_loaded;
-  logic        packet_length_held;
   logic [63:0] packet_held;
   logic        decoder_busy;
   logic        capture;
@@ -90,10 +91,8 @@ module cmd_decoder (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       packet_held <= '0;
-      packet_length_held <= 1'b0;
     end else if (capture) begin
       packet_held <= packet_data;
-      packet_length_held <= packet_length_ok;
     end
   end
 
@@ -102,6 +101,43 @@ module cmd_decoder (
       packet_loaded <= 1'b0;
     end else begin
       packet_loaded <= capture;
+    end
+  end
+
+  // Bad run events
+  // A bad run ends at least two downlink clocks after the packet before it,
+  // so its event reaches this stage after that packet's check and read. The
+  // toggle of a receiver in soft reset falls to its reset value unseen.
+  logic bad_run_synced;
+  logic bad_run_seen;
+  logic bad_run_event;
+  logic bad_run_loaded;
+  logic bad_run_counted;
+
+  sync_2ff u_bad_run_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (bad_run_toggle),
+    .data_out (bad_run_synced)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bad_run_seen <= 1'b0;
+    end else begin
+      bad_run_seen <= bad_run_synced;
+    end
+  end
+
+  assign bad_run_event = (bad_run_synced ^ bad_run_seen) & ~downlink_soft_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bad_run_loaded <= 1'b0;
+      bad_run_counted <= 1'b0;
+    end else begin
+      bad_run_loaded <= bad_run_event;
+      bad_run_counted <= bad_run_loaded;
     end
   end
 
@@ -133,20 +169,24 @@ module cmd_decoder (
                     | (packet_type == TypeTableWrite)
                     | (packet_type == TypeTimeSync);
   assign table_known = (packet_type != TypeTableWrite) | (packet_table != 2'd3);
-  assign packet_good = packet_length_held & type_known & table_known & (packet_check == expected_check);
+  assign packet_good = type_known & table_known & (packet_check == expected_check);
 
   // Command start
+  logic check_failed;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_write <= 1'b0;
       reg_read <= 1'b0;
-      bad_packet <= 1'b0;
+      check_failed <= 1'b0;
     end else begin
       reg_write <= packet_loaded & packet_good & (packet_type == TypeRegisterWrite);
       reg_read <= packet_loaded & packet_good & (packet_type == TypeRegisterRead);
-      bad_packet <= packet_loaded & ~packet_good;
+      check_failed <= packet_loaded & ~packet_good;
     end
   end
+
+  assign bad_packet = check_failed | bad_run_counted;
 
   // Time sync, held while the pipeline is in reset
   always_ff @(posedge clk or negedge rst_n) begin
@@ -209,10 +249,18 @@ module cmd_decoder (
   /* verilator lint_off SYNCASYNCNET */
   logic [7:0] packet_stages;
 
-  assign packet_stages = {packet_loaded, reg_write, reg_read, table_write, sync_valid, bad_packet, answer_valid, read_dropped};
+  assign packet_stages = {packet_loaded, reg_write, reg_read, table_write, sync_valid, check_failed, answer_valid, read_dropped};
 
   one_stage: assert property (@(posedge clk) disable iff (!rst_n)
     (packet_stages & (packet_stages - 8'd1)) == 8'd0);
+
+  // A bad run and a failed packet are never counted in one cycle
+  one_count: assert property (@(posedge clk) disable iff (!rst_n)
+    !(check_failed & bad_run_counted));
+
+  // A bad run never overtakes a packet that waits for capture
+  bad_run_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+    !bad_run_event | (toggle_synced == toggle_taken));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -1,9 +1,9 @@
 // The downlink receiver shifts in two bits a clock and counts the clocks of
-// each run of downlink_valid. When valid falls, it holds the last 64 bits and
-// a flag for a run of exactly 32 clocks for the core and flips packet_toggle.
-// The held packet stays until the core's taken toggle, synchronized back,
-// matches packet_toggle. A run that is already going when the reset ends is
-// ignored, so a packet cut by a reset is never handed over.
+// each run of downlink_valid. When a run of exactly 32 clocks ends, it holds
+// the last 64 bits for the core and flips packet_toggle, and the held packet
+// stays until the core's taken toggle, synchronized back, matches it. A run of
+// any other length flips bad_run_toggle instead and hands over no data. A run
+// that is already going when the reset ends is ignored.
 module downlink_rx (
   input  logic        clk,
   input  logic        rst_n,
@@ -11,8 +11,8 @@ module downlink_rx (
   input  logic        downlink_valid,
   output logic        packet_toggle,
   output logic [63:0] packet_data,
-  output logic        packet_length_ok,
-  input  logic        packet_taken
+  input  logic        packet_taken,
+  output logic        bad_run_toggle
 );
 
   localparam logic [5:0] PacketClocks = 6'd32;
@@ -21,7 +21,9 @@ module downlink_rx (
   logic [5:0]  run_length;
   logic        valid_last;
   logic        receiving;
+  logic        run_end;
   logic        packet_end;
+  logic        bad_run_end;
 
   // Shift register
   // It shifts every clock. The pair taken on the clock that sees valid low
@@ -61,7 +63,9 @@ module downlink_rx (
     end
   end
 
-  assign packet_end = receiving & ~downlink_valid;
+  assign run_end = receiving & ~downlink_valid;
+  assign packet_end = run_end & (run_length == PacketClocks);
+  assign bad_run_end = run_end & (run_length != PacketClocks);
 
   // Acknowledgment from the core
   logic taken_synced;
@@ -77,18 +81,27 @@ module downlink_rx (
   assign packet_free = (taken_synced == packet_toggle);
 
   // Held packet and toggle
-  // The core takes a packet within a few of its cycles and the next one needs
-  // 33 clocks, so a packet that ends before the last one is taken never occurs
-  // in operation. It would be dropped, and the assertion below reports it.
+  // Packets of 32 clocks end at least 33 clocks apart, and the core takes one
+  // within a few of its cycles, so the register is free whenever a packet
+  // ends. The assertion below checks it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_data <= '0;
-      packet_length_ok <= 1'b0;
       packet_toggle <= 1'b0;
     end else if (packet_end & packet_free) begin
       packet_data <= shift_data;
-      packet_length_ok <= (run_length == PacketClocks);
       packet_toggle <= ~packet_toggle;
+    end
+  end
+
+  // Bad run toggle
+  // Runs end at least two clocks apart, so each level lasts longer than two
+  // core cycles and every change is seen by the core's synchronizer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bad_run_toggle <= 1'b0;
+    end else if (bad_run_end) begin
+      bad_run_toggle <= ~bad_run_toggle;
     end
   end
 

@@ -399,7 +399,7 @@ module seb_core #(
   // Downlink receiver
   logic        packet_toggle;
   logic [63:0] packet_data;
-  logic        packet_length_ok;
+  logic        bad_run_toggle;
   logic        packet_taken;
 
   downlink_rx u_downlink_rx (
@@ -409,8 +409,8 @@ module seb_core #(
     .downlink_valid   (downlink_valid),
     .packet_toggle    (packet_toggle),
     .packet_data      (packet_data),
-    .packet_length_ok (packet_length_ok),
-    .packet_taken     (packet_taken)
+    .packet_taken     (packet_taken),
+    .bad_run_toggle   (bad_run_toggle)
   );
 
   // Command decoder
@@ -427,7 +427,7 @@ module seb_core #(
     .rst_n               (core_rst_n),
     .packet_toggle       (packet_toggle),
     .packet_data         (packet_data),
-    .packet_length_ok    (packet_length_ok),
+    .bad_run_toggle      (bad_run_toggle),
     .downlink_soft_reset (downlink_soft_reset),
     .packet_taken        (packet_taken),
     .reg_write           (reg_write),

@@ -112,14 +112,19 @@ from = ["u_core.u_cmd_decoder.packet_taken"]
 reason = "packet handshake toggle from the core back to the downlink receiver"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_downlink_rx.bad_run_toggle"]
+reason = "toggle of the downlink runs of the wrong length, which changes at most once in two downlink clocks"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_core.g_link[*].u_link_fifo.g_word[*].stored"]
 reason = "link FIFO words, read only when the synchronized write pointer shows them written"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_downlink_rx.packet_data", "u_core.u_downlink_rx.packet_length_ok"]
-reason = "held packet and its length flag, which the receiver keeps until the synchronized taken toggle shows that the core has captured them, taken by the core only after the synchronized packet toggle changes"
+from = ["u_core.u_downlink_rx.packet_data"]
+reason = "held packet, which the receiver keeps until the synchronized taken toggle shows that the core has captured it, taken by the core only after the synchronized packet toggle changes"
 
 # Faults of the project's own tests
 [[fault]]

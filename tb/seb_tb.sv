@@ -191,6 +191,7 @@ module seb_tb;
   typedef struct {
     logic [63:0] packet;
     int clocks;
+    int gap;
     realtime start_at;
     realtime requested;
   } downlink_request_t;
@@ -786,6 +787,7 @@ module seb_tb;
       int ticket;
       request.packet = packet;
       request.clocks = clocks;
+      request.gap = 1;
       request.start_at = start_at;
       request.requested = $realtime;
       downlink_queue.push_back(request);
@@ -796,6 +798,18 @@ module seb_tb;
 
     // Packets queued at once, each after one low clock behind the one before
     static task automatic send_burst(logic [63:0] packets [$], output realtime first_bits [$], output realtime last_bits [$]);
+      int clocks [$];
+      int gaps [$];
+      foreach (packets[n]) begin
+        clocks.push_back(32);
+        gaps.push_back(1);
+      end
+      send_runs(packets, clocks, gaps, first_bits, last_bits);
+    endtask
+
+    // Runs of downlink_valid queued at once, each after its gap of low clocks
+    // behind the one before
+    static task automatic send_runs(logic [63:0] packets [$], int clocks [$], int gaps [$], output realtime first_bits [$], output realtime last_bits [$]);
       int ticket;
       packet_first_bits.delete();
       packet_last_bits.delete();
@@ -803,7 +817,8 @@ module seb_tb;
       foreach (packets[n]) begin
         downlink_request_t request;
         request.packet = packets[n];
-        request.clocks = 32;
+        request.clocks = clocks[n];
+        request.gap = gaps[n];
         request.start_at = 0.0;
         request.requested = $realtime;
         downlink_queue.push_back(request);
@@ -884,7 +899,8 @@ module seb_tb;
       core_cycles(16);
     endtask
 
-    static task automatic post_read(int address, output int tag);
+    // Read packet with a new tag, its answer expected
+    static function automatic logic [63:0] read_packet(int address, output int tag);
       read_t entry;
       tag = next_tag;
       next_tag = (next_tag % 255) + 1;
@@ -892,7 +908,11 @@ module seb_tb;
       entry.address = address;
       answer_data.delete(tag);
       reads_pending.push_back(entry);
-      send_packet(make_packet(PKT_READ, tag, 0, 0, address, 32'h0));
+      return make_packet(PKT_READ, tag, 0, 0, address, 32'h0);
+    endfunction
+
+    static task automatic post_read(int address, output int tag);
+      send_packet(read_packet(address, tag));
     endtask
 
     static task automatic wait_answer(int tag, output logic [31:0] data, input realtime timeout = 40000.0);
@@ -1771,6 +1791,7 @@ module seb_tb;
     steps::check_reg(REG_DROP_EARLY, 0, "DROP_EARLY after the table writes");
     steps::check_reg(REG_DROP_OVERFLOW, 0, "DROP_OVERFLOW after the table writes");
     walk_writes_behind_full_queue();
+    short_runs();
   endtask
 
   // Table writes while every link streams hits of the crystal being written
@@ -2219,6 +2240,120 @@ module seb_tb;
     steps::run_case("hits after the burst get the six walk words written behind the full queue", list, want);
     steps::wait_clusters(5000.0, "walk writes behind a full queue");
     steps::reg_write(REG_CONTROL, 32'h0FF);
+  endtask
+
+  // Waits for a downlink_clk rising edge in a given third of the core period
+  // after a core_clk rising edge. The downlink edges step through the thirds in
+  // turn, so one is found within four clocks.
+  task automatic downlink_edge_in_third(int third);
+    realtime core_edge;
+    realtime offset;
+    @(posedge core_clk);
+    core_edge = $realtime;
+    repeat (6) begin
+      @(posedge downlink_clk);
+      offset = $realtime - core_edge;
+      while (offset >= core_period) offset -= core_period;
+      if (offset >= third * core_period / 3.0 && offset < (third + 1) * core_period / 3.0) return;
+    end
+    steps::fail($sformatf("bench error: no downlink_clk edge in third %0d of the core period", third));
+  endtask
+
+  // Short runs of downlink_valid next to good packets
+  // A run of downlink_valid that is not 32 clocks long is dropped and counted as
+  // a bad packet, and one low clock between runs is the only spacing rule. A
+  // write to IRQ_MASK is followed after 1 to 3 low clocks by a run of 1 to 6
+  // clocks, and BAD_PACKETS and IRQ_STATUS are read after each. The downlink
+  // edges fall in another third of the core period from one run length to the
+  // next, and the one-clock gaps are sent once more in the next third. Each
+  // short run counts once and sets IRQ_STATUS bit 5. IRQ_MASK alternates between
+  // 0x20 and 0, so error_irq shows that each write acted. After a quiet downlink
+  // two short runs one low clock apart count twice, and a write one low clock
+  // behind them acts.
+  task automatic short_runs();
+    localparam int Wait = 4;
+    logic [63:0] bad_run = steps::make_packet(PKT_WRITE, 0, 0, 0, REG_WINDOW, 32'h55);
+    logic [63:0] packets [$];
+    int clocks [$];
+    int gaps [$];
+    realtime firsts [$];
+    realtime lasts [$];
+    int tag_bad;
+    int tag_other;
+    logic [31:0] bad;
+    logic [31:0] data;
+    logic [31:0] mask = 0;
+    bit flagged = 0;
+    string where;
+    steps::reg_read(REG_BAD_PACKETS, bad);
+
+    // Bit 5 cleared, the write, its gap and the short run, then both registers
+    for (int gap = 1; gap <= 3; gap++) begin
+      for (int run = 1; run <= 6; run++) begin
+        int third = (gap + run) % 3;
+        where = $sformatf("short run of %0d clocks %0d low clocks behind a write, edges in third %0d", run, gap, third);
+        mask ^= 32'h20;
+        packets.delete();
+        packets.push_back(steps::make_packet(PKT_WRITE, 0, 0, 0, REG_IRQ_STATUS, 32'h20));
+        packets.push_back(steps::make_packet(PKT_WRITE, 0, 0, 0, REG_IRQ_MASK, mask));
+        packets.push_back(bad_run);
+        packets.push_back(steps::read_packet(REG_BAD_PACKETS, tag_bad));
+        packets.push_back(steps::read_packet(REG_IRQ_STATUS, tag_other));
+        clocks = '{32, 32, run, 32, 32};
+        gaps = '{1, 1, gap, Wait, 1};
+        downlink_edge_in_third(third);
+        steps::send_runs(packets, clocks, gaps, firsts, lasts);
+        if (firsts[2] - lasts[1] < (gap + 0.5) * downlink_period || firsts[2] - lasts[1] > (gap + 1.5) * downlink_period) steps::fail($sformatf("bench error: %s sent %0.1f ns after the write", where, firsts[2] - lasts[1]));
+        steps::wait_answer(tag_bad, data);
+        if (data !== bad + 1) steps::fail($sformatf("%s: BAD_PACKETS went from %0d to %0d, expected %0d", where, bad, data, bad + 1));
+        bad = data;
+        steps::wait_answer(tag_other, data);
+        flagged = data[5];
+        if (data[5] !== 1'b1) steps::fail($sformatf("%s: IRQ_STATUS 0x%08h without bit 5", where, data));
+        else if (error_irq !== mask[5]) steps::fail($sformatf("%s: error_irq %b with IRQ_STATUS bit 5 set after IRQ_MASK was written to 0x%02h", where, error_irq, mask));
+      end
+    end
+
+    // One-clock gaps again, each in the next third, counted together
+    for (int run = 1; run <= 6; run++) begin
+      int third = (2 + run) % 3;
+      where = $sformatf("short run of %0d clocks 1 low clock behind a write, edges in third %0d", run, third);
+      mask ^= 32'h20;
+      packets = '{steps::make_packet(PKT_WRITE, 0, 0, 0, REG_IRQ_MASK, mask), bad_run};
+      clocks = '{32, run};
+      gaps = '{1, 1};
+      downlink_edge_in_third(third);
+      steps::send_runs(packets, clocks, gaps, firsts, lasts);
+      if (firsts[1] - lasts[0] > 2.5 * downlink_period) steps::fail($sformatf("bench error: %s more than one low clock behind the write", where));
+      steps::core_cycles(16);
+      if (flagged && error_irq !== mask[5]) steps::fail($sformatf("%s: error_irq %b with IRQ_STATUS bit 5 set after IRQ_MASK was written to 0x%02h", where, error_irq, mask));
+    end
+    steps::reg_read(REG_BAD_PACKETS, data);
+    if (data !== bad + 6) steps::fail($sformatf("six short runs 1 low clock behind a write in the next third: BAD_PACKETS went from %0d to %0d, expected %0d", bad, data, bad + 6));
+    bad = data;
+
+    // Two short runs one low clock apart after a quiet downlink, then a write
+    for (int run = 1; run <= 3; run++) begin
+      where = $sformatf("two short runs of %0d clocks one low clock apart", run);
+      mask = 32'h100 >> run;
+      steps::wait_until($realtime + 2000.0);
+      packets.delete();
+      packets.push_back(bad_run);
+      packets.push_back(bad_run);
+      packets.push_back(steps::make_packet(PKT_WRITE, 0, 0, 0, REG_IRQ_MASK, mask));
+      packets.push_back(steps::read_packet(REG_BAD_PACKETS, tag_bad));
+      packets.push_back(steps::read_packet(REG_IRQ_MASK, tag_other));
+      clocks = '{run, run, 32, 32, 32};
+      gaps = '{1, 1, 1, Wait, 1};
+      steps::send_runs(packets, clocks, gaps, firsts, lasts);
+      if (firsts[1] - lasts[0] > 2.5 * downlink_period || firsts[2] - lasts[1] > 2.5 * downlink_period) steps::fail($sformatf("bench error: %s more than one low clock apart", where));
+      steps::wait_answer(tag_bad, data);
+      if (data !== bad + 2) steps::fail($sformatf("%s: BAD_PACKETS went from %0d to %0d, expected %0d", where, bad, data, bad + 2));
+      bad = data;
+      steps::wait_answer(tag_other, data);
+      if (data !== mask) steps::fail($sformatf("%s: IRQ_MASK reads 0x%08h after the write one low clock behind them, expected 0x%08h", where, data, mask));
+    end
+    steps::reg_write(REG_IRQ_MASK, 32'h0);
   endtask
 
   task automatic test_uplink();
@@ -3330,15 +3465,18 @@ module seb_tb;
 
   // Downlink driver, one packet at a time in request order
   // A request queued before the last bit of the packet in front of it follows
-  // after one low clock, the others after two.
+  // after its gap of low clocks, the others after two.
   initial begin
     downlink_request_t request;
     bit follow = 0;
+    bit followed;
     forever begin
       if (!follow) @(posedge downlink_clk);
+      followed = follow;
       follow = 0;
       if (downlink_queue.size() > 0 && downlink_queue[0].requested < $realtime) begin
         request = downlink_queue.pop_front();
+        if (followed) repeat (request.gap - 1) @(posedge downlink_clk);
         while ($realtime + downlink_period < request.start_at - 0.01) @(posedge downlink_clk);
         for (int k = 0; k < request.clocks; k++) begin
           #(downlink_period * 0.25);
