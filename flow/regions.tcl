@@ -31,7 +31,7 @@ proc pad_unit {name} {
     return uplink
   }
   foreach {prefix label} {u_core.u_clusterer. clusterer u_core.u_reorder.occupancy occupancy
-                          u_core.u_hit_merge. merge u_core.u_calib. calib} {
+                          u_core.u_hit_merge. merge u_core.u_calib. calib u_core.u_walk_corr. walk} {
     if {[string first $prefix $name] == 0} {
       return $label
     }
@@ -56,10 +56,10 @@ proc macro_box {name} {
 set halo 20.0
 lassign [macro_box u_rob0] column_x column_bottom
 lassign [macro_box u_fifo_hi] - - column_east column_top
-lassign [macro_box u_cal_t] cal_x - cal_east cal_channel_bottom
+lassign [macro_box u_cal_t] cal_x cal_bottom cal_east cal_channel_bottom
 lassign [macro_box u_cal_e] - cal_channel_top - cal_top
 lassign [macro_box u_rob3] - - - reorder_top
-lassign [macro_box u_walk] - walk_bottom
+lassign [macro_box u_walk] walk_x walk_bottom
 
 # Strips in core coordinates
 # The west strip runs from the macro column's south halo to its north halo and is cut
@@ -102,10 +102,15 @@ set pad_y [expr {double(([$pad_box yMin] + [$pad_box yMax]) / 2 - [$core yMin]) 
 lappend boxes uplink [list [expr {$core_side - 40.0}] [expr {$pad_y - 60.0}] $core_side \
   [expr {$pad_y + 60.0}]]
 
-# Calibration in the channel of its pair and west of the pair up to the channel
-lappend boxes calib [list $cal_x [expr {$cal_channel_bottom + $halo}] $cal_east \
-  [expr {$cal_channel_top - $halo}]]
+# Calibration west of its pair, below u_cal_t and in the middle of the pair's channel
+# The rows next to each macro's pins are left to the cells at the pins. On run c13
+# the channel was 80% full after placement and 90% after the clock tree, and
+# legalization pushed pin drivers and later antenna diodes up to 290 um away.
+set pin_band 15.0
 lappend boxes calib [list $step_east $strip_bottom [expr {$cal_x - $halo}] $cal_channel_top]
+lappend boxes calib [list [expr {$cal_x - $halo}] 0 $core_side [expr {$cal_bottom - $halo}]]
+lappend boxes calib [list $cal_x [expr {$cal_channel_bottom + $halo + $pin_band}] $cal_east \
+  [expr {$cal_channel_top - $halo - $pin_band}]]
 
 # Reorder occupancy east of the column, from the first reorder channel's mouth beside
 # u_cal_e up to the top of u_rob3
@@ -121,6 +126,25 @@ lappend boxes occupancy [list $step_east [expr {$cal_top + $halo}] $occupancy_ea
 # placer forms against the east edge.
 lappend boxes clusterer [list $occupancy_east [expr {$cal_top + $halo}] [expr {$core_side - 50.0}] \
   [expr {$walk_bottom - $halo}]]
+
+# Walk correction between the clusterer, u_walk and the FIFO channel mouth
+# The rows of the energy floor's low-density region stay out. Left free, a third of
+# these registers filled the calibration pair's channel on run c13.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    set region_box [$blockage getBBox]
+  }
+}
+set region_x1 [expr {double([$region_box xMin] - [$core xMin]) / $dbu}]
+set region_x2 [expr {double([$region_box xMax] - [$core xMin]) / $dbu}]
+set region_y1 [expr {double([$region_box yMin] - [$core yMin]) / $dbu}]
+set region_y2 [expr {double([$region_box yMax] - [$core yMin]) / $dbu}]
+set walk_west [expr {$walk_x - $halo}]
+set walk_top [expr {$strip_top - 100.0}]
+lappend boxes walk [list $step_east $reorder_top $region_x1 $walk_top]
+lappend boxes walk [list $region_x2 $reorder_top $walk_west $walk_top]
+lappend boxes walk [list $region_x1 $reorder_top $region_x2 $region_y1]
+lappend boxes walk [list $region_x1 $region_y2 $region_x2 $walk_top]
 
 # Named cells of each unit, in name order so that the bits of a register stay together
 array unset cells

@@ -9,15 +9,17 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion
 
-# Wires of the nets on new, resized and moved cells
+# Wires of the nets on new, resized, moved and rewired cells
 # Their old wires end beside pins that have left or changed, and on run s1 the router
 # stopped on such a pin (DRT-1231, no access point), so those nets are routed again
-# from their guides.
+# from their guides. A cell whose pins changed nets counts too: a pin swap or a removed
+# buffer leaves the cell in place, and on run c13's third round the kept wires of six
+# swapped cells ended on each other's pins, where the router held 1,509 violations.
 set base_location [dict create]
 set locations [open $::env(ECO_LOCATIONS)]
 while {[gets $locations line] >= 0} {
-  lassign $line name x y orient master
-  dict set base_location $name [list $x $y $orient $master]
+  lassign $line name x y orient master pins
+  dict set base_location $name [list $x $y $orient $master $pins]
 }
 close $locations
 set moved 0
@@ -25,8 +27,14 @@ set rerouted [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
   set name [$inst getName]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    lappend pins [[$iterm getMTerm] getName] [$net getName]
+  }
   if {[dict exists $base_location $name] &&
-      [dict get $base_location $name] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
+      [dict get $base_location $name] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] $pins]} continue
   incr moved
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -38,7 +46,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-puts "ECO cells new, resized or moved: $moved, nets routed again: [dict size $rerouted]"
+puts "ECO cells new, resized, moved or rewired: $moved, nets routed again: [dict size $rerouted]"
 
 # Detailed routing of what the repairs changed
 # The router keeps the routes of unchanged nets. The access points of moved and new
