@@ -233,10 +233,10 @@ route repair was tried on a copy (trial c13r4): its setup step started at
 +0.045 ns, as the sign-off command reads the same database, and added four
 buffers for slew, but it swapped the pins of four cells again, and its
 reroute held 1,140 violations. A reroute that also routes again the nets of
-every cell whose pins changed nets (``c13r4-rewired-cells.patch``, which
-applies to commit ca0293e) took 184 cells and 572 nets of that round against
-157 and 223, and its detailed routing had not ended when this record was
-written, so the patch is not in the flow.
+every cell whose pins changed nets took 184 cells and 572 nets of that round
+against 157 and 223, and its detailed routing reached 0 violations. Its
+antenna round had not ended when the session stopped. That change entered the
+flow in commit 691ea92 (record ``c14-pin-room``).
 
 =======================  ===============
 Base, slow corner        c13 (sign-off)

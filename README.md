@@ -214,8 +214,7 @@ the tests that cover them. runs/ holds the table of flow runs and a record of
 each run that decided something. The trial patches there are outside the
 build and CI: `k18-base-buffers.patch`, `k19-fanout-trees.patch` and
 `k21-ladders.patch` apply to commit 5c81265, `k23-hold-cells.patch` to commit
-38c81e9, `pl2-pin-cells.patch` to commit afa06fa, and `c13r4-rewired-cells.patch` to
-commit ca0293e.
+38c81e9, and `pl2-pin-cells.patch` to commit afa06fa.
 
 ## Open items
 
