@@ -4,7 +4,7 @@ Falakro-SEB integration notes
 Falakro-SEB is delivered as a complete pad-limited chip, ``seb_chip``, with
 its 64-pad ring, seal ring and fill. These notes give chip assembly and the
 board designer what they need beyond the interface document. The pad order
-and the board-side slacks are from run c8, release 1.1, on the final
+and the board-side slacks are from run c14, release 1.2, on the final
 databases of the base chip and of the energy floor revision, the pad list
 check's and the port timing target's on their extracted parasitics. The notes on
 the hand-off views describe their first build on run f18. None of the figures
@@ -16,7 +16,7 @@ Pads by edge
 Pads are listed west and east from south to north, south and north from west
 to east. Each pad instance is named ``u_pad_<edge><position>_<signal>``, for
 example ``u_pad_e07_uplink_clk``. The pad list check that ``make pad-list``
-runs finds every pad of both of run c8's final databases in this order, on
+runs finds every pad of both of run c14's final databases in this order, on
 its port's net and with its port's direction. The ECO changes no pad.
 
 =====  ============================================================================================
@@ -84,52 +84,52 @@ function mode by a maximum delay of 7.5 ns alone, so they have no hold check
 there. The core clock row holds every path that ``core_clk`` captures.
 
 =======================  =========  =========  =========  ===========  ===========  ===========
-\                        \          Base, run c8          ECO, run c8_eco           \
+\                        \          Base, run c14         ECO, run c14_eco          \
 -----------------------  ---------  --------------------  ------------------------  -----------
 Interface                Check      Slow       Fast       Slow         Fast         Source
 =======================  =========  =========  =========  ===========  ===========  ===========
-front-end links          setup      0.845      3.496      0.845        3.496        port timing
-front-end links          hold       0.124      0.602      0.124        0.602        port timing
-downlink                 setup      4.415      8.252      4.399        8.243        port timing
-downlink                 hold       4.148      2.832      4.148        2.830        port timing
-uplink                   setup      0.228      0.840      0.228        0.840        port timing
-uplink                   hold       4.503      4.831      4.503        4.831        port timing
-core clock               setup      0.206      4.545      -0.254       4.524        port timing
-core clock               hold       0.153      0.054      0.121        0.001        port timing
-reset                    recovery   1.140      5.067      1.023        5.028        port timing
+front-end links          setup      0.744      3.463      0.744        3.463        port timing
+front-end links          hold       0.129      0.602      0.129        0.602        port timing
+downlink                 setup      4.388      8.354      4.348        8.347        port timing
+downlink                 hold       4.193      2.865      4.194        2.865        port timing
+uplink                   setup      0.225      0.839      0.225        0.839        port timing
+uplink                   hold       4.470      4.814      4.470        4.814        port timing
+core clock               setup      0.210      4.443      0.000        4.441        port timing
+core clock               hold       0.272      0.063      0.248        0.066        port timing
+reset                    recovery   0.496      4.883      0.471        4.872        port timing
 reset                    removal    not timed  not timed  not timed    not timed    constraints
-pause                    max delay  1.566      5.175      1.560        5.173        port timing
+pause                    max delay  1.676      5.217      1.676        5.217        port timing
 pause                    hold       not timed  not timed  not timed    not timed    constraints
-interrupt                max delay  1.126      4.832      1.126        4.832        port timing
+interrupt                max delay  1.596      4.965      1.578        4.958        port timing
 interrupt                hold       not timed  not timed  not timed    not timed    constraints
-scan in, shift mode      setup      15.120     15.051     15.120       15.051       port timing
-scan in, shift mode      hold       1.030      0.351      1.030        0.351        port timing
-scan enable, shift mode  setup      9.648      12.872     9.642        12.869       port timing
-scan enable, shift mode  hold       1.107      0.306      1.109        0.307        port timing
-scan out, shift mode     setup      30.233     35.762     30.233       35.763       port timing
-scan out, shift mode     hold       7.558      2.939      7.576        2.948        port timing
-reset, shift mode        recovery   10.946     13.592     10.750       13.526       port timing
-reset, shift mode        removal    0.813      0.127      1.084        0.224        port timing
+scan in, shift mode      setup      15.267     15.096     15.267       15.096       port timing
+scan in, shift mode      hold       0.950      0.338      0.950        0.338        port timing
+scan enable, shift mode  setup      9.897      13.158     9.897        13.157       port timing
+scan enable, shift mode  hold       1.171      0.309      1.173        0.309        port timing
+scan out, shift mode     setup      30.818     35.975     30.818       35.970       port timing
+scan out, shift mode     hold       7.498      2.935      7.498        2.935        port timing
+reset, shift mode        recovery   7.728      12.338     7.681        12.318       port timing
+reset, shift mode        removal    1.742      0.437      1.752        0.439        port timing
 =======================  =========  =========  =========  ===========  ===========  ===========
 
 Slow is the corner slow_1p08V_125C and fast the corner fast_1p32V_m40C. The
-figures are from ``make port-timing RUN=c8``, which times each interface
+figures are from ``make port-timing RUN=c14``, which times each interface
 from or to its ports on the final database, one corner a session, here with
 the hand-off SPEF of each corner (the same extraction rules and corner
 scaling as the sign-off command). On run f18 the same target gave every
 figure within 1 ps of the command's own endpoint slacks, and on run c4 its
 core clock figures equal the command's worst slacks (+0.206 ns slow setup,
-+0.054 ns fast hold). Run c4's four logs are line for line those of run c3.
-The base figures of runs c7 and c8 equal run c4's. The ECO columns are from the
-same target on the ECO level's final database inside the same run, ``make
-port-timing RUN=c8_eco``.
++0.054 ns fast hold). On run c14 its worst figures equal the command's as
+well (+0.210 ns slow setup, +0.054 ns fast hold in shift mode, and the links'
++0.129 ns, which is the worst slow hold). The ECO columns are from the same
+target on the ECO level's final database of the same run, ``make port-timing
+RUN=c14_eco``.
 
-No port path misses on either database. The thinnest board margin is the
-uplink's setup at the slow corner, +0.228 ns on ``uplink_data[1]`` before and
-after the ECO. The core clock misses on the ECO database by 0.254 ns at the
-slow corner, on 15 bits of the decoder's answer register (see the README's
-open items), and those paths lie inside the chip, from ``packet_held[42]``.
-Its hold is met there by +0.001 ns at the fast corner.
+No path misses on either database. The thinnest board margin is the
+uplink's setup at the slow corner, +0.225 ns on ``uplink_data[0]`` before and
+after the ECO. Inside the chip the ECO database meets setup at the slow
+corner by less than a picosecond, from the decoder's ``packet_held[44]`` to
+bit 23 of its answer register, which the energy floor's count joins.
 
 Hand-off views
 --------------
@@ -137,10 +137,10 @@ Hand-off views
 ``make handoff RUN=<run>`` writes the hand-off views of a run's final database
 into the folder ``HANDOFF_OUT``, by default the run's ``handoff`` folder. Each
 kind of view and each corner is written in an OpenROAD session of its own, and
-the target fails if any file is missing or empty. In run c8, release 1.1,
-``make signoff`` wrote the views of both databases, the base chip's into
-``build/flow/c8/handoff`` and the energy floor revision's into
-``build/flow/c8_eco/handoff``, each with every file of the table below.
+the target fails if any file is missing or empty. In run c14, release 1.2,
+the sign-off targets wrote the views of both databases, the base chip's into
+``build/flow/c14/handoff`` and the energy floor revision's into
+``build/flow/c14_eco/handoff``, each with every file of the table below.
 
 =================================  ===========================================================================
 File                               Content

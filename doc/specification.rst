@@ -672,8 +672,11 @@ by their wide buses, so their registers are spread evenly over their strips
 and held there during global placement, and their gates follow. They are
 free again for detailed placement, repair and the clock tree.
 
-Three core units are held the same way. The calibration registers fill the
-pair's channel and the gap's rows up to the channel's height. The reorder
+Four core units are held the same way. The calibration registers are spread
+west of the pair up to the channel's height, below ``u_cal_t``, and over the
+middle of the pair's channel. The 15 um of rows next to each macro's pins are
+left to the cells that drive the pins, since a full channel pushes those
+drivers away from their pins in every legalization. The reorder
 occupancy (768 count registers with two 256-way reads) takes the gap beside
 ``u_cal_e`` and a 240 um wide box east of the column up to the top of
 ``u_rob3``, so it spans both reorder channel mouths. Left free, it filled the
@@ -681,8 +684,12 @@ spare rows of the link strips, and its buses then ran the length of the strip
 and crowded out the link nets. The clusterer's registers are spread over the
 east half between the occupancy, the calibration pair and the walk table,
 since the placer would otherwise pack its join logic, the densest wiring of
-the chip, into a narrow band against the east edge. The other units are
-placed freely between the macros.
+the chip, into a narrow band against the east edge. The walk correction's
+registers take the rows east of the column and west of ``u_walk``, from the
+top of ``u_rob3`` to 100 um below the north strip, around the energy floor's
+region described below. Left free, a third of them drifted into the
+calibration channel. The other units are placed freely
+between the macros.
 
 A region of 15,000 um2 between ``u_walk`` and the mouth of the FIFO channel
 carries a partial placement blockage of 25% for the summed-energy floor, which

@@ -94,6 +94,10 @@ c13       ca0293e  sign-off    +0.045    0.000     +0.057     0         0       
 t13       441167a  ECO fix     -0.154    not read  +0.193     0         0        not read    ECO on c13's round-1 database; slew repair gave up after five RSZ-3006 stops
 t13b      1ec2b1e  ECO fix     -0.074    not read  +0.196     0         0        not read    t13 with diodes free and up to 40 held nets in the slew repair
 c13_eco   ca0293e  sign-off    +0.025    0.000     +0.055     0         0        889,138     ECO level of c13, own frozen list; SIGNOFF FAIL seb_eco: electrical (base's A_REN)
+t14       0f948db  clock tree  -0.200    -1.095    +0.095     not run   not run  not read    calibration and walk registers out of the calibration channel; third version
+c14       691ea92  global rt.  -0.083    -1.820    +0.009     0         not run  not read    make signoff from a clean clone; channel 72.5% full, SRAM pins within 61.6 um
+c14       3d70f64  sign-off    +0.210    0.000     +0.054     0         0        877,324     c14 after three rounds; SIGNOFF PASS seb, every own check passed
+c14_eco   3d70f64  sign-off    +0.000    0.000     +0.049     0         0        883,899     ECO level of c14 with its committed frozen list; SIGNOFF PASS seb_eco
 ========  =======  ==========  ========  ========  =========  ========  =======  ==========  ================================================================
 
 Runs f2 to f14 give slack after the clock tree (slow setup, fast hold, placement
@@ -150,7 +154,7 @@ the changed ends on the last route session's global routes or, for K13, its
 third round's start. Runs c3z_eco to c3zg_eco are runs K17 to K23 (record
 ``eco-diodes``): the sign-off command's figures on the final databases of K17
 and K22, with some groups left out, and for the others the changed ends on the extraction
-of their detailed routes, before the repair on the extraction. Runs c3zi_eco to c9k_eco are runs K24 to K26 (record ``eco-hold-access``): the sign-off command's figures on the final databases of K24 and K25, with some groups left out, and K26's last route session's own figure. Run c10 gives the sign-off command's figures on the base's final database of a clean-clone ``make signoff`` started at commit f3b3d39 and brought forward to 81a77b1 before its ECO level began, and c10_eco the changed ends on the extraction of its ECO's routes after the first repair on the extraction, with the router's count of violations left (record ``eco-hold-access``). Row c13 at ca0293e gives the sign-off command's figures on the base's final database after the resumed rounds and the route repair, and c13_eco the sign-off command's figures on the ECO level's final database; t13 and t13b are ECO trials on a copy of c13's first round (record ``c12-c13-mended-rtl``). Runs c12 and c13 give the setup step's own figure on the extraction after the repair of their last finished setup step (round 1 in c12, round 2 in c13), and the smallest hold figure of that round, slow corner for c12 and shift mode for c13 (record ``c12-c13-mended-rtl``). Run c11 gives the sign-off command's figures on the base's final database of a clean-clone ``make signoff`` started at commit 0f5ded5 and brought forward to f363fb2 before its ECO level reached the repair on the extraction, and c11_eco the ECO step's own figures on the extraction of its routes after the repair on the extraction (record ``eco-fix-routes``). Runs c10t5 and c10t9 are trials T5 and T9 of record ``eco-fix-routes``, made again in c10's clone and ECO folder from c10's reroute: T5's figures are the ECO step's own on the extraction of its routes, T9's the sign-off command's with some groups left out. Runs c9 and c9_eco give the sign-off command's figures on the two final
+of their detailed routes, before the repair on the extraction. Runs c3zi_eco to c9k_eco are runs K24 to K26 (record ``eco-hold-access``): the sign-off command's figures on the final databases of K24 and K25, with some groups left out, and K26's last route session's own figure. Run c10 gives the sign-off command's figures on the base's final database of a clean-clone ``make signoff`` started at commit f3b3d39 and brought forward to 81a77b1 before its ECO level began, and c10_eco the changed ends on the extraction of its ECO's routes after the first repair on the extraction, with the router's count of violations left (record ``eco-hold-access``). Run t14 gives the clock report after the tree (slow setup, fast hold) of the working tree that became commit 691ea92, and c14 at 691ea92 the global-route repair's own slow setup and the shift-mode hold after the hold step that follows it. Rows c14 and c14_eco at 3d70f64 give the sign-off command's figures on the two final databases, from the clone brought forward to that commit before the sign-off began (record ``c14-pin-room``). Row c13 at ca0293e gives the sign-off command's figures on the base's final database after the resumed rounds and the route repair, and c13_eco the sign-off command's figures on the ECO level's final database; t13 and t13b are ECO trials on a copy of c13's first round (record ``c12-c13-mended-rtl``). Runs c12 and c13 give the setup step's own figure on the extraction after the repair of their last finished setup step (round 1 in c12, round 2 in c13), and the smallest hold figure of that round, slow corner for c12 and shift mode for c13 (record ``c12-c13-mended-rtl``). Run c11 gives the sign-off command's figures on the base's final database of a clean-clone ``make signoff`` started at commit 0f5ded5 and brought forward to f363fb2 before its ECO level reached the repair on the extraction, and c11_eco the ECO step's own figures on the extraction of its routes after the repair on the extraction (record ``eco-fix-routes``). Runs c10t5 and c10t9 are trials T5 and T9 of record ``eco-fix-routes``, made again in c10's clone and ECO folder from c10's reroute: T5's figures are the ECO step's own on the extraction of its routes, T9's the sign-off command's with some groups left out. Runs c9 and c9_eco give the sign-off command's figures on the two final
 databases of a clean-clone ``make signoff`` (record ``eco-diodes``), the ECO's
 read before its drc group ended. Runs c8 and c8_eco give the sign-off command's figures on
 the two final databases of release 1.1 (record ``c8-release``). Runs c7 and c7_eco give the sign-off
